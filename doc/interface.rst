@@ -490,8 +490,8 @@ cycle of ready high is accepted and handled normally.
 10 Memory BIST
 ==============
 
-BIST runs only with ``mbist_mode`` high, which blocks lookups and retire and
-skips the table clear. A write of 1 to BIST_CONTROL starts a run on all 16
+BIST runs only with ``mbist_mode`` high, which blocks lookups, retire records,
+cancels and redirects, and skips the table clear. A write of 1 to BIST_CONTROL starts a run on all 16
 macros at once, clears the results and sets busy. The run is March C- with
 solid backgrounds (all zeros and all ones) over rows 0 to 255, ascending for
 the first three elements and descending for the next two::

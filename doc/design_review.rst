@@ -1,0 +1,209 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and their cover
+.. ===========================================================================
+
+===========================
+Tamalpais-ITP Design Review
+===========================
+
+1 Method
+========
+
+The plan was reviewed before design work by independent reviews that read
+only the requirements and the plan. They worked concrete cases through it step
+by step, recomputed its budgets, and reported only faults they could show with
+a failing case. The faults of the first review were fixed in the plan, and a
+second review of the plan found the further cases of section 3, which the
+interface specification now settles. Later changes of the architecture get
+the same review.
+
+Section numbers in the tables refer to the Tamalpais-ITP Interface
+Specification. The runs named are those of the testbench, and the Murphi
+models (``model/murphi/updater.m`` and ``model/murphi/cfg_port.m``) are run by
+``make model``.
+
+2 First Review
+==============
+
+The faults of the first review are listed below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Fetch loops on one block with PC X, so the LHT and chooser lookups take
+       X's bank every cycle. The retire record of X must read that bank, the
+       lookup always wins, the queue fills in about 32 cycles and the update
+       rate falls to 0 against 50%.
+     - serious
+     - An update read of the lookup's row shares its data, a read behind a
+       pending write of the same entry takes that write's data, and an access
+       refused for 8 cycles takes the bank while that table answers the lookup
+       as a miss (6.2, 6.3).
+     - workload run (one-block loop and bank-hogging stream,
+       ``update_rate_pct``), updater model
+   * - A loop branch with targets A, B, A, B has two instances in flight. The
+       lookup of instance j uses local history up to j-2, but its retire
+       trained the LTC at the index from history up to j-1, so every local
+       prediction missed. With the chooser hash select set, the chooser index
+       could not be rebuilt at retire at all.
+     - serious
+     - The metadata carries the GTC, LTC and chooser indexes and tags that the
+       lookup used, and the update trains those entries. Only the LHT rewrite
+       uses the history read at retire (3.5, 5.2).
+     - order run
+   * - Lookup A hits and fetch takes its target. The fall-through lookups
+       already in flight still return, and a hit among them folds a target
+       that is never executed, so the history depends on fetch timing and no
+       redirect repairs it.
+     - serious
+     - Fetch cancels the lookups behind a followed hit with ``lu_cancel``
+       (no response, no checkpoint, no fold), and a hit folds from its
+       registered response, so the next lookup sees it (4.2, 4.3).
+     - cancel run
+   * - A conditional branch in a block whose lookup missed mispredicts, and its
+       redirect folds the target. On a pass where that branch is predicted
+       right the history has no such fold, so one path has two GTC indexes.
+     - serious
+     - ``redir_fold`` is set only for an indirect branch and decides whether
+       the target enters the restored history (4.4).
+     - redirect run, with and without ``redir_fold``
+   * - With 33 hits in flight, hit 33 overwrites entry 0 and the redirect of
+       hit 1 restores the history of hit 33. After a clk-domain reset a
+       redirect names an entry never written, and X reaches the SRAM
+       addresses.
+     - serious
+     - Retire moves a head pointer, a hit with 31 live entries is returned as
+       a miss, a redirect frees the younger entries, a redirect to an entry
+       neither live nor open restores nothing and is counted, and the reset
+       empties the file (4.1 to 4.5).
+     - checkpoints run (more than 31 unretired hits), redirect run (stale
+       entry), four-state run after reset
+   * - The clk domain resets just after raising its acknowledge, and the
+       master sees ``cfg_ack`` and takes zero data. A reset of ``cfg_clk``
+       alone left a request crossing with nothing registered on the cfg_clk
+       side. ``cfg_rdata`` was launched by clk registers with a 1 ps window at
+       the port.
+     - serious
+     - Request, address and write data are registered in ``cfg_clk`` flops
+       before they cross, read data returns through a ``cfg_clk`` register,
+       the clk reset state is synchronized into ``cfg_clk`` so that nothing is
+       accepted during either reset, and each side's handshake state is reset
+       only by its own reset (7.1, 7.2).
+     - control-port model, reset_clk and reset_cfg runs (each reset alone in
+       mid-traffic, an access in the first cycle after)
+   * - ``shift`` held ``scan_en`` at 1 and the functional modes held
+       ``test_mode`` at 0, so capture through the test clock mux and the
+       reset bypass was timed in no mode. A hold miss between the two trees
+       would show only on the tester.
+     - serious
+     - ``scan_en`` is left free in ``shift``, so shift and capture are both
+       timed at 100 MHz.
+     - sign-off timing in ``shift``
+   * - The plan kept one M7 track in three for the top level and then placed
+       M7 straps on those free tracks.
+     - serious
+     - Every M7 shape of the block, power included, uses only the two tracks
+       in three that the block keeps.
+     - routing-layer check of the project on the final layout
+   * - The lookup latency was counted to the end of cycle 6, one cycle more
+       than the pipeline has.
+     - minor
+     - A response is registered in L6 at the end of cycle 5 and is on the pins
+       in cycle 6, six cycles (3.1).
+     - workload run, ``lookup_latency_cycles``
+   * - The delay basis assumed figures close to SLVT cells, which the SLVT
+       share cannot afford.
+     - minor
+     - The budgets are re-based on LVT and RVT cells, and the fold of a hit's
+       target moved to the cycle after the response register.
+     - sign-off timing at SS, SLVT share check
+   * - The SRAM clock lead, which buys the macros' input hold, was not stated
+       at the fast corner where hold is checked, and the SRAM input budget
+       left it out.
+     - minor
+     - The lead is at least 30 ps at the fast corner, and the SRAM input
+       budget carries up to 60 ps of it at the slow corner.
+     - sign-off hold timing at FF
+   * - The plan set no skew target for the port registers at the two edges
+       against the 55 ps limit.
+     - minor
+     - The clock tree feeds both edges by equal branches, with a target of
+       25 ps from the mean arrival.
+     - sign-off clock skew check
+   * - The LHT had no valid bit, so a cleared row matched a PC whose LHT tag
+       is zero.
+     - minor
+     - The LHT entry has a 14-bit tag and a valid bit (3.3).
+     - reset_clk run (lookup after the clear with an LHT tag of zero)
+   * - Chooser updates were forwarded per counter, but the macro has no write
+       mask, so a write of one counter would overwrite its neighbours.
+     - minor
+     - Chooser order and forwarding compare whole rows.
+     - order run
+
+3 Second Review
+===============
+
+The cases of the second review are listed below. Each was a fault of the
+plan, and the specification now settles it.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Hits taken by wrong-path lookups are squashed by a redirect and never
+       retire. The head only moved on retires whose own hit took a
+       checkpoint, so those entries stayed live for ever and the file filled.
+     - serious
+     - The metadata carries the 5-bit checkpoint index, and each retire moves
+       the head to it, which frees every entry of an older branch (4.5).
+     - checkpoints run, redirect run
+   * - ``lu_cancel`` comes in the cycle after the followed hit is on the pins,
+       so the response of that cycle could already hit and fold a wrong-path
+       target.
+     - serious
+     - A cancel means that fetch follows the hit of the previous cycle. The
+       block returns the history and the allocation pointer to their values
+       after that hit (4.3).
+     - cancel run
+   * - A younger indirect branch whose lookup missed holds the same open
+       entry k as an older branch. Its folding redirect left k open with the
+       folded history, so a later redirect of the older branch restored the
+       wrong history.
+     - serious
+     - A folding redirect keeps entry k and opens k+1 (4.4). When 31 entries
+       are live, k stays open and an older branch holding k still restores
+       the folded history. This residual case is a known limitation, because
+       it needs a full checkpoint file and costs prediction accuracy only.
+     - redirect run
+   * - With every lookup in one bank, each update access waited out the
+       8-cycle limit, and the update rate fell below one record every two
+       cycles.
+     - serious
+     - Update accesses win their bank at once while the queue holds at least
+       half of ``UPDATE_QUEUE_DEPTH`` records (6.3).
+     - workload run (bank-hogging stream, ``update_rate_pct``), updater model
+   * - Fetch presents the first lookup of the new path in the cycle of its
+       cancel or redirect, and that lookup was cancelled with the others.
+     - serious
+     - A cancel keeps the lookup accepted with it, and a redirect cancels the
+       lookups up to and including its own cycle (4.3, 4.4).
+     - cancel run, redirect run
+   * - When both target caches hit with different targets, the retire
+       metadata could not tell which one was right, so the chooser could not
+       step.
+     - serious
+     - The metadata carries an 8-bit hash of each cache's predicted target,
+       and the chooser steps by comparing them with the hash of the resolved
+       target (3.5, 5.2).
+     - order run

@@ -1,0 +1,654 @@
+.. ===========================================================================
+.. plan.rst
+.. Units, floorplan, clocking and budgets of the predictor
+.. ===========================================================================
+
+=========================
+Tamalpais-ITP Design Plan
+=========================
+
+1 Design
+========
+
+Tamalpais-ITP predicts the targets of indirect branches for one core front
+end. It is hardened as one partition in the ASAP7 PDK at 900 MHz, and the
+level and its top module are both named ``itp``. Four tables are held in 16
+single-port SRAM macros: the global target cache (GTC), the local target
+cache (LTC), the local history table (LHT) and the chooser. A lookup pipeline
+reads them every cycle, a history unit keeps the speculative path history and
+its checkpoints, and a retire updater trains the tables behind the lookups.
+The choice between the global and the local prediction follows the tournament
+scheme of "Performance Analysis of the Alpha 21264-based Compaq ES40 System",
+section 3.2. The sizes, hashes and formats are this design's own.
+
+Ports, registers, hashes, entry formats and ordering rules are given in the
+Tamalpais-ITP Interface Specification. This plan covers how the block meets
+them, and the specification governs wherever the two differ.
+
+The units are listed below with their place in the floorplan (section 7).
+
+.. table:: Units
+
+   ================ ================================================== ====================
+   Unit             Work                                               Placed
+   ================ ================================================== ====================
+   Lookup front     request registers, hashes, bank arbitration        spine, north
+   Select           L4 to L6, response registers                       spine, north
+   Table banks      16 macros with their collars and capture registers west and east fields
+   History unit     path history, checkpoint file                      spine, middle
+   Retire updater   update queue, four read-modify-write pipelines     spine, south
+   BIST controller  March C- sequencer                                 spine, middle
+   Control port     cfg_clk handshake, register file, event counters   west edge, south
+   ================ ================================================== ====================
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper modules
+(``itp_sram_256x64``, ``itp_sram_256x32``, ``itp_sram_128x64``,
+``itp_clock_gate``, ``itp_clock_mux``, ``itp_sync`` and ``itp_reset_sync``).
+
+2 Lookup Pipeline
+=================
+
+2.1 Stages
+----------
+
+A lookup accepted in cycle p is registered in L1 at the end of cycle p. Its
+response is registered in L6 at the end of cycle p+5 and is on the pins in
+cycle p+6. Six cycles is the limit of the specification, so no stage can be
+added, and work can only move between stages or ahead of L1. The work of each
+stage is listed below.
+
+.. table:: Lookup stages
+
+   ===== ===== ==========================================================================
+   Stage Cycle Work
+   ===== ===== ==========================================================================
+   L1    p     Request registered at the north edge, with the PC-only hash terms formed
+               ahead of the register (lht_index, lht_tag, pc[11:2] ^ pc[21:12] and the
+               PC terms of the tags)
+   L2    p+1   GTC index and tag from the PC terms and the path history, chooser index,
+               bank decode, arbitration against the updater, pending-write compare,
+               addresses into the GTC, LHT and chooser banks through the collar muxes
+   L3    p+2   GTC, LHT and chooser read, data captured in each bank's capture register
+   L4    p+3   LHT bank select with tag, valid and parity check, local index and tag
+               hash, LTC bank arbitration and address, GTC bank select with tag and
+               parity check, chooser counter select
+   L5    p+4   LTC read, data captured
+   L6    p+5   LTC tag and parity check, target hashes for the metadata, provider
+               choice, 48-bit target mux, response registered at the north edge
+   ===== ===== ==========================================================================
+
+The north input budget leaves about 600 ps inside the block in cycle p
+(section 8.2), which is why the PC-only terms can go ahead of L1.
+
+2.2 History select in L2
+------------------------
+
+A lookup hashes with the path history in effect in the cycle after its
+acceptance. After a cancel in cycle c, the lookup accepted with the cancel
+reaches L2 in cycle c+1, while the history register still holds the value left
+by the discarded response of cycle c. That register is corrected only at the
+end of cycle c+1. The L2 hash therefore takes its history through a 2:1 mux
+that selects the restore register (the history before the response of cycle c
+acted) while the registered cancel is set. The mux adds one level to the L2
+path and is counted in its budget (section 8.3).
+
+A redirect needs no such mux. It is registered at the end of cycle r, acts in
+cycle r+1, and the first lookup that must see it reaches L2 in cycle r+2.
+
+2.3 Response
+------------
+
+Every output of the response is driven from the L6 register, or from it and
+one gate. The gate carries the state that changes at the end of the cycle
+before the response is on the pins:
+
+- ``lu_rsp_valid`` is removed by a cancel or a redirect registered at the end
+  of that cycle.
+- ``lu_rsp_hit``, ``lu_rsp_provider``, ``lu_rsp_target`` and the metadata's
+  ``ckpt_taken`` are forced to a miss by a checkpoint-full flag. The flag is
+  registered from the next values of the head and allocation pointers, so a
+  hit of the previous cycle is already counted.
+- ``lu_rsp_ckpt`` is the allocation pointer register itself.
+
+2.4 History unit
+----------------
+
+The history unit holds the 40-bit history register, a restore register with
+the history and allocation pointer of the previous cycle before any hit took
+effect, the head and allocation pointers, and 32 checkpoint entries of 40
+bits (1,280 flops). The open entry is the history register itself. A
+checkpoint entry is written only when a hit, or a folded redirect of the open
+entry, closes it.
+
+A hit folds its target from the registered response in the cycle it is on
+the pins. A redirect is registered at the south edge, and in the next cycle
+the unit checks that the named entry is live or open, selects it from the 32
+entries, folds the resolved target when ``redir_fold`` is set, and writes the
+history and allocation pointer. The 32-way select is registered in the
+history register before it reaches any hash. A retire record moves the head
+pointer only within the range left by a redirect or cancel of the same cycle.
+The rules for all of these are those of the specification, section 4.
+
+3 Memories
+==========
+
+Each table has four banks, selected by the two low bits of its index. The
+macros of the kit are used as below.
+
+.. table:: Macros
+
+   ======= ================= ================= ===== ========= ===========
+   Table   Macro             Wrapper           Banks Rows x    Size (um)
+                                                     bits
+   ======= ================= ================= ===== ========= ===========
+   GTC     fakeram_256x64    itp_sram_256x64   4     256 x 64  16.72 x 42.0
+   LTC     fakeram_256x64    itp_sram_256x64   4     256 x 64  16.72 x 42.0
+   LHT     fakeram7_256x32   itp_sram_256x32   4     256 x 32  8.36 x 42.0
+   Chooser fakeram7_128x64   itp_sram_128x64   4     128 x 64  16.72 x 21.6
+   ======= ================= ================= ===== ========= ===========
+
+The macro area is 8 x 702.2 + 4 x 351.1 + 4 x 361.2 = 8,467 um2. The entry
+formats, the parity rule and the counter encoding of the chooser are those of
+the specification, section 3.3.
+
+Every bank has its own capture register of the full word width (896 flops in
+all). Read data reaches it through wire and buffers only. The register is
+clock-gated by the bank's read enable, so it keeps the last word read, which
+the updater's shared-row read relies on (section 4.2).
+
+SRAM contents are undefined at power-up. After every release of ``rst_n`` in
+functional mode, a clear engine writes zeros to every row of every bank in
+parallel through the functional inputs of the collars. The clear takes 256
+cycles, and the chooser banks finish after their 128 rows and idle. An
+all-zero entry is invalid in the GTC, LTC and LHT, and an all-zero chooser row
+holds 32 weakly global counters. The clear is skipped in MBIST mode.
+
+4 Retire Updater
+================
+
+4.1 Queue and pipelines
+-----------------------
+
+Accepted retire records {``rt_pc``, ``rt_target``, ``rt_meta``} of 178 bits
+enter a queue of ``UPDATE_QUEUE_DEPTH`` entries. Each table has its own
+in-order read-modify-write pipeline with its own read pointer into the queue,
+so a bank conflict in one table never stops the other three. A queue entry is
+freed when all four pipelines have taken it, and ``rt_ready`` falls only when
+the queue is full.
+
+Each pipeline works through the steps below.
+
+.. table:: Update pipeline of one table
+
+   ======== =================================================================
+   Step     Work
+   ======== =================================================================
+   Head     next record for this table, index and tag from the metadata (the
+            LHT index and tag from ``rt_pc``)
+   Read     bank read, or data shared with the lookup, or data forwarded
+            from an older update of the same entry
+   Capture  read data registered
+   Compute  update rule of the specification (section 5.2), new parity, the
+            new entry into the pending-write buffer
+   Write    oldest pending write to its bank
+   ======== =================================================================
+
+The pending-write buffer holds two writes per table. A read of an entry that
+an older record is still computing takes the computed value, and a read of an
+entry with a pending write takes the youngest such write. Back-to-back records
+for one branch therefore see each other without a bank access. The chooser
+macro has no write mask, so chooser forwarding compares whole rows (bank and
+row), not counters.
+
+4.2 Bank arbitration
+--------------------
+
+Per table and per cycle, the lookup reads one bank and the updater may read
+one bank and write another. Three accesses need no bank at all: an update read
+of the row that the lookup reads takes the lookup's captured data, an update
+read behind a pending write takes that write's data, and a lookup of an entry
+with a pending write is answered from that write's data. The remaining
+accesses are granted in the order below.
+
+.. table:: Bank priority in one table
+
+   ======== ======================= ==============================================
+   Priority Access                  Condition
+   ======== ======================= ==============================================
+   1        Update read or write    refused for 8 cycles, or the queue holds at
+                                    least half of ``UPDATE_QUEUE_DEPTH`` records
+   2        Lookup read             always, unless displaced by priority 1
+   3        Oldest pending write    its bank is not the lookup's
+   4        Head record read        its bank is neither the lookup's nor the
+                                    write's
+   ======== ======================= ==============================================
+
+A lookup displaced by priority 1 is answered by that table as a miss (the
+chooser as weakly global) and counted in DISPLACED. It is never stalled. A
+pending write keeps its bank against a read of the same table even when the
+read has reached its limit, because the write is older and the pipeline
+cannot compute further records until its buffer drains.
+
+4.3 Update rate
+---------------
+
+At one record every two cycles, each table needs one read and one write per
+record, which is one bank access per cycle on average. A lookup leaves three
+of the four banks free in every cycle, so lookups spread over the banks cost
+the updater nothing.
+
+When every lookup falls in one bank and the records need that bank too, the
+queue fills until it holds half its depth. From then on every update access
+in that bank takes it at once. Each record needs at most a read and a write in
+that bank, so the updater completes one record every two cycles and the rate
+holds, at the cost of one displaced lookup per access. When the looping branch is itself the one retiring, the
+read shares the lookup's row and only the write displaces a lookup. The
+starvation limit of 8 cycles keeps the updater moving below half depth.
+
+4.4 Queue depth
+---------------
+
+``UPDATE_QUEUE_DEPTH`` is planned at 16, and 12 to 18 are accepted. Each entry
+adds 178 flops and their share of the read muxes, so the depth is the one
+setting that moves the cell count. The depth is set after the first synthesis
+to the value that brings the cell count nearest the planned count (section
+8.4), from the synthesis count recorded in ``runs/``. At 16 the half-depth
+threshold is 8 records.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, listed below.
+
+.. table:: Clocks
+
+   ======== ================== ========================================================
+   Clock    Period             Reaches
+   ======== ================== ========================================================
+   clk      1.111 ns (900 MHz) every register except the cfg_clk side of the control
+                               port, and that side too in test mode
+   cfg_clk  10 ns (100 MHz)    the cfg_clk side of the control port, through the test
+                               clock mux (``itp_clock_mux``)
+   ======== ================== ========================================================
+
+``cfg_clk`` is asynchronous to ``clk``. Setup uncertainty is 33 ps and hold
+uncertainty 8 ps in every mode, with 5% OCV on cells and nets. The macros have
+a typical view only and take 10% instead.
+
+The control port is the only crossing. The registered request, the returned
+acknowledge and the clk domain's reset state each pass a two-flop synchronizer
+(``itp_sync``). Address, write data and read data are held stable while the
+strobe that qualifies them is high, and their wires are bounded to one clk
+period.
+
+5.2 Modes
+---------
+
+Three timing modes are signed off. Their pin settings and clocks are below.
+
+.. table:: Modes
+
+   ===== ========= ======= ========== ============ ============== ==========================
+   Mode  test_mode scan_en mbist_mode clk period   cfg_clk period Constraints
+   ===== ========= ======= ========== ============ ============== ==========================
+   func  0         0       0          1.111 ns     10 ns          constraints/itp_func.sdc
+   mbist 0         0       1          1.111 ns     10 ns          constraints/itp_mbist.sdc
+   shift 1         free    0          10 ns        not used       constraints/itp_shift.sdc
+   ===== ========= ======= ========== ============ ============== ==========================
+
+In ``shift``, ``scan_en`` is left free, so shift and capture are both timed at
+100 MHz, including the paths through the test clock mux and the reset bypass.
+``test_mode`` and ``mbist_mode`` are static and change only while ``rst_n`` is
+low.
+
+5.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a synchronizer
+(``itp_reset_sync``) in its own domain. In test mode both synchronizers are
+bypassed from the pins. What each reset clears is below.
+
+.. table:: Resets
+
+   ========= ======== ==========================================================
+   Reset     Domain   Clears
+   ========= ======== ==========================================================
+   rst_n     clk      lookup pipeline, update queue, history, checkpoint file,
+                      registers and counters, then starts the table clear
+   cfg_rst_n cfg_clk  the cfg_clk side of the control port handshake only
+   ========= ======== ==========================================================
+
+The clk domain's reset state reaches ``cfg_clk`` through a synchronizer, so no
+control request is accepted while either domain is in reset.
+
+6 Design for Test
+=================
+
+6.1 Scan chains
+---------------
+
+Every flop is a scan flop on one of 16 chains, and in test mode all chains run
+on ``clk``. Synthesis maps to flops without scan. The layout flow swaps them
+for scan flops and stitches the chains by placement after the first global
+placement. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it. The
+spread between the longest and the shortest chain must be at most 5% of the
+longest. With the estimated 7,500 flops, a chain holds about 470. No
+chain ends on the first stage of a synchronizer. The chain lengths and
+inversions are given with the layout's scan description.
+
+6.2 Clock gates
+---------------
+
+Clock gates are ICG cells, inserted by synthesis where at least 8 bits share
+an enable. Their test enable is tied low at synthesis and connected to
+``scan_en`` by the scan stitch, so every gate is open during shift. The bank
+capture registers are gated by the bank's read enable.
+
+6.3 BIST collars
+----------------
+
+Each macro has a collar that adds exactly one 2:1 mux, selected by
+``mbist_mode``, on each address, write data, write enable and chip enable
+input. Read data passes the collar through wire and buffers only, and the
+compare reads the capture register. The BIST controller sends a narrow command
+(operation, row, data bit, compare enable) that each collar registers before
+use. The collar expands the data bit to the word width, compares the whole
+word, and keeps a sticky fail flag and the first failing row, which the
+BIST_RESULT registers show.
+
+The macros are black boxes in scan capture. The inputs of each macro, taken
+after the collar mux, therefore feed an XOR compaction into four observation
+flops in the collar, so the logic that drives every SRAM input is observable.
+The 16 macros have 1,052 such inputs.
+
+6.4 BIST run length
+-------------------
+
+March C- on solid backgrounds makes the number of operations per row shown
+below.
+
+.. table:: March C- operations
+
+   =========== ======== ==========
+   Element     Order    Operations
+   =========== ======== ==========
+   w0          up       1
+   r0, w1      up       2
+   r1, w0      up       2
+   r0, w1      down     2
+   r1, w0      down     2
+   r0          up       1
+   Total                10
+   =========== ======== ==========
+
+All 16 macros run at once, so a run takes 10 x 256 = 2,560 cycles plus the
+pipeline latency at each element change, against the limit of 8,000 cycles.
+The 128-row chooser banks skip rows 128 to 255 and idle there.
+
+7 Physical Plan
+===============
+
+7.1 Outline
+-----------
+
+The core is a 2:1 rectangle at 52% starting utilization, counting standard
+cells and macros over the core area. With cell area A\ :sub:`c` and macro area
+A\ :sub:`m`, the core is
+
+   height = sqrt((A\ :sub:`c` + A\ :sub:`m`) / (0.52 x 2)), width = 2 x height
+
+The first estimate takes A\ :sub:`c` = 4,500 um2 and A\ :sub:`m` = 8,467 um2,
+which gives a core of 24,937 um2, about 224 x 112 um. The floorplan script
+applies the formula to the synthesized netlist, rounds the height to whole
+rows (0.27 um) and the width to whole sites (0.054 um), and adds a 1.08 um
+margin to the die. The outline is fixed at RTL freeze from the measured
+synthesized area, which replaces the first estimate. All dimensions in this
+section are taken at the first estimate.
+
+7.2 Floorplan
+-------------
+
+The macros stand in two fields with a spine between them. The GTC and
+chooser banks are in the west field and the LHT and LTC banks in the east
+field. The lookup front and the select stage sit at the north centre under
+the lookup pins, the updater and queue at the south centre above the retire
+and redirect pins, and the history unit and BIST controller in the middle of
+the spine. The control port sits at the west edge below the chooser banks.
+
+Macros stand upright in columns of two banks. Two columns form a pair that
+faces one collar channel of 14.04 um, and the west column of each pair is
+mirrored so that its pins (left edge, M4) face the channel. The collars,
+capture registers and hold buffers of both columns share that channel. Pairs
+stand back to back. The widths across the core are below.
+
+.. table:: Widths across the core, west to east
+
+   ============ ============================== ==========
+   Region       Make-up                        Width (um)
+   ============ ============================== ==========
+   Chooser pair 16.72 + 14.04 + 16.72          47.48
+   GTC pair     16.72 + 14.04 + 16.72          47.48
+   Spine        remainder                      about 50
+   LHT pair     8.36 + 14.04 + 8.36            30.76
+   LTC pair     16.72 + 14.04 + 16.72          47.48
+   ============ ============================== ==========
+
+The GTC, LHT and LTC columns are 84 um tall and centred in the 112 um core,
+which leaves about 14 um above and below them. The chooser columns are 43.2 um
+tall and aligned with the top of the others, so about 53 um stay free at the
+south-west corner for the control port and the west pins.
+
+The LHT pair stands nearest the spine so that the L4 hop stays short. The hop
+runs from the LHT capture registers to the LTC collars and must stay within
+60 um, measured between the farthest LHT and LTC pin edges. With the widths
+above, the pin edge of the west LHT column and that of the east LTC column
+are 14.04 + 8.36 + 16.72 + 14.04 = 53.2 um apart.
+
+7.3 Pins
+--------
+
+Pins are placed by interface and edge as below. Every group fits its span
+several times over at two tracks per pin.
+
+.. table:: Pins by edge
+
+   ======================= ====== ===== ===== ===================== =========
+   Group                   Edge   Layer Pins  Span                  Needed
+   ======================= ====== ===== ===== ===================== =========
+   clk, rst_n              north  M5    2     centre
+   Lookup                  north  M5    189   central 60%, 135 um   18.1 um
+   Retire and redirect     south  M5    235   central 60%, 135 um   22.6 um
+   Control, scan and BIST  west   M4    116   below the chooser     11.1 um
+                                              banks, about 50 um
+   ======================= ====== ===== ===== ===================== =========
+
+7.4 Clock tree
+--------------
+
+The ``clk`` tree enters at the north centre and feeds the north and south
+edges through branches of equal length. The lookup port registers at the
+north edge and the retire and redirect port registers at the south edge must
+sit within 25 ps of the mean clock arrival at every corner, against the
+sign-off limit of 55 ps (5% of the period). The port budgets count from that
+mean arrival.
+
+The SRAM clock pins lead their collar registers by at least 30 ps at the fast
+corner. The macros need 50 ps of input hold, so the lead covers most of it
+and the collar register and mux cover the rest, instead of hold buffers on
+each of the 1,052 SRAM inputs. The lead grows to at most 60 ps at the slow
+corner and is charged to the SRAM input budget (section 8.2). Clock nets route
+on M4 and above.
+
+7.5 M7 reservation
+------------------
+
+Signals route on M2 to M7, and M8 and M9 carry power only. M7 is vertical with
+a 0.064 um pitch. Every third M7 track, counted from the left edge of the die,
+belongs to the top level for the core's buses, so the reserved tracks repeat
+every 0.192 um. They must stay free of every shape of the block, power
+included, and they show as openings in the M7 obstruction of the abstract.
+The floorplan lays M7 tracks only on the two positions in three that the
+block keeps, so the router and the grid can use nothing else.
+
+7.6 Power grid
+--------------
+
+The grid is built from the layers below, with the supply pins on M9.
+
+.. table:: Power grid
+
+   ===== ================================================ =========== =========
+   Layer Shape                                            Width (um)  Pitch (um)
+   ===== ================================================ =========== =========
+   M1    rails along the cell rows                        0.018       row
+   M2    rails along the cell rows                        0.018       row
+   M5    straps over cells                                0.12        5.4
+   M5    straps over each macro, fed from its M4 bars     0.12        2.7
+   M6    straps over cells and macros                     0.288       5.4
+   M7    VDD and VSS on the two kept tracks of one group  0.032       2.688
+   M8    straps                                           1.6         20
+   M9    straps and supply pins                           1.6         20
+   ===== ================================================ =========== =========
+
+An M7 strap pair repeats every 14 track groups (14 x 0.192 um), so power takes
+2 of every 28 kept M7 tracks.
+
+7.7 Power and IR budget
+-----------------------
+
+The macro power is taken with every macro active at 900 MHz:
+8 x 4 mW + 8 x 2.5 mW = 52 mW, about 83 mA at 0.63 V. This is the MBIST case,
+in which all 16 macros run every cycle, and a bound for functional mode, in
+which at most three banks of a table are active. Cell power comes from the
+workload run at sign-off.
+
+The static IR drop must stay within 3% of the supply on each rail (about
+19 mV at 0.63 V), in both functional and MBIST modes. The drop is measured
+from the block's own M9 pins. In the chip it adds to the drop of the top
+level's grid down to those pins, so the 3% is the block's share of the chip
+budget and the top level must hold its own drop to the remainder.
+
+8 Timing Budgets
+================
+
+8.1 Delay basis
+---------------
+
+The path estimates use the delays below, taken at SS with 5% derate from LVT
+and RVT cells. Synthesis maps to these two only, so SLVT cells come only from
+repair in the layout flow. All figures in this section are estimates until
+static timing replaces them.
+
+.. table:: Delay basis
+
+   ================================= ==========
+   Element                           Delay (ps)
+   ================================= ==========
+   XOR or mux level                  45
+   Other gate                        35
+   Flop clock to output              80
+   100 um of buffered wire           50
+   Flop setup                        about 30
+   SRAM clock to output (218 x 1.1)  240
+   SRAM input setup and hold         50
+   ================================= ==========
+
+8.2 Limits
+----------
+
+The path limits follow from the 1,111 ps period as below.
+
+.. table:: Limits
+
+   =========================== ============================== ==========
+   Path                        Derivation                     Limit (ps)
+   =========================== ============================== ==========
+   Register to register        1,111 - 33 - 30                1,050
+   Register to SRAM input      1,111 - 33 - 50 - 60 (lead)    970
+   North input to register     1,111 - 445 - 33 - 30          600
+   Register to north output    1,111 - 500 - 33               580
+   South input to register     1,111 - 610 - 33 - 30          440
+   Register to south output    1,111 - 610 - 33               470
+   =========================== ============================== ==========
+
+The control port has 4 ns outside the block each way in the 10 ns period of
+``cfg_clk``, which leaves about 6 ns inside.
+
+8.3 Paths
+---------
+
+The critical paths of the plan are estimated below.
+
+.. table:: Path estimates
+
+   ============================================ ======== ===== ======
+   Path                                         Estimate Limit Margin
+   ============================================ ======== ===== ======
+   L2 history to the farthest SRAM address      865      970   105
+   L4 LHT data to the LTC address               600      970   370
+   L6 LTC data to the response register         850      1,050 200
+   Redirect restore to the history register     500      1,050 550
+   Fold of a hit's target                       300      1,050 750
+   SRAM read to the capture register            300      1,050 750
+   ============================================ ======== ===== ======
+
+The L2 path runs through the history select, the index hash, the bank and
+pending-write compare, the arbitration and the collar mux to the farthest
+SRAM. Its estimate is 820 ps for all but the history select, plus 45 ps for
+that select (section 2.2). The L2 path is the tightest and has no stage to
+spare, so it is the first to watch in synthesis.
+The L6 path spends most of its time in the 64-bit parity tree (six XOR levels)
+and the fanout of the provider choice to the 48-bit target mux.
+
+8.4 Size
+--------
+
+The first size estimates are below.
+
+.. table:: Size estimates
+
+   ========================================== ================= =========
+   Figure                                     Estimate          Planned
+   ========================================== ================= =========
+   Cells at synthesis                         32,000
+   Flops at synthesis                         7,500
+   Cells after layout, with repair and hold   40,000 to 50,000  50,000
+   ========================================== ================= =========
+
+9 Targets
+=========
+
+The targets of the block and the check that measures each are below. Timing
+is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+.. table:: Targets
+
+   ==================================== ======================== ================================
+   Target                               Limit                    Checked by
+   ==================================== ======================== ================================
+   Lookup latency                       6 cycles                 workload run,
+                                                                 ``lookup_latency_cycles``
+   Redirect restore                     3 cycles                 redirect run,
+                                                                 ``redirect_restore_cycles``
+   Lookup stalls after the clear        0                        workload run,
+                                                                 ``lookup_stall_cycles``
+   Update rate, retire every cycle      at least 50%             workload run, ``update_rate_pct``
+   SLVT share                           at most 35% of cells     project check on the final
+                                                                 netlist
+   Static IR drop                       3% per rail, func and    sign-off IR, run in each mode
+                                        mbist
+   BIST mux levels on SRAM inputs       at most 1, and only      project check on the netlist
+                                        wire and buffers from
+                                        read data to its flop
+   March C- on all 16 macros            8,000 cycles             mbist run, ``mbist_cycles``
+   BIST result per macro                pass or fail and first   mbist_fault run
+                                        failing row, read
+                                        through the port
+   Scan chains                          16, spread within 5%     project floorplan check, scan
+                                                                 shift simulation
+   Outline                              2:1, 52% utilization     project floorplan check
+   Port register skew                   55 ps                    sign-off clocks check
+   ==================================== ======================== ================================
