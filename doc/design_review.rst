@@ -207,3 +207,49 @@ plan, and the specification now settles it.
        and the chooser steps by comparing them with the hash of the resolved
        target (3.5, 5.2).
      - order run
+
+4 Model Checking
+================
+
+The two Murphi models found the cases below before the RTL was final. Each
+was settled in the interface specification, and each becomes a directed
+test.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Two back-to-back records of one entry. The younger reads the entry
+       while the older is still being computed, gets the old value, and its
+       write drops the older update.
+     - serious
+     - An update read of an entry whose older record is being computed takes
+       that result (6.2).
+     - updater model, order run
+   * - Three writes of one bank are pending and the head record reads the
+       same bank. The table's own older writes hold the bank, so the read
+       waits longer than the 8-cycle limit.
+     - minor
+     - The limit counts only cycles lost to lookups. Waits behind the
+       table's own writes are bounded by the pending writes ahead (6.3).
+     - updater model
+   * - A write is registered on the cfg side just after ``rst_n`` asserts,
+       is aborted, and after the release the clk side still samples the old
+       request high. It performs the old write and acknowledges it to the
+       next request, which is never performed.
+     - serious
+     - After its reset the clk side takes no request until it has seen the
+       registered request low (7.1).
+     - control-port model, reset_clk run
+   * - With one ``clk`` edge per ``cfg_clk`` edge and short resets of both
+       domains, the clk side never sees the request low and the handshake
+       hangs.
+     - minor
+     - None in the design. The specification requires ``clk`` at least twice
+       as fast as ``cfg_clk`` (it is nine times) and ``rst_n`` asserted for at
+       least three ``cfg_clk`` cycles (7.1).
+     - control-port model

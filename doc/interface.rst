@@ -347,17 +347,20 @@ write another in the same cycle. An update read of the row that the lookup
 reads shares the lookup's data, an update read of an entry with an older
 write pending takes that write's data, and a lookup of an entry with a
 pending write is answered from that write's data. None of these uses the
-bank. A lookup otherwise wins its bank.
+bank. An update read of an entry whose older record is still being computed
+takes that result when it is ready. A lookup otherwise wins its bank.
 
 6.3 Displacement
 ----------------
 
-An update access takes the bank from the lookup when it has been refused for
-8 cycles, or at once while the queue holds at least half of
+An update access takes the bank from the lookup when lookups have refused it
+for 8 cycles, or at once while the queue holds at least half of
 ``UPDATE_QUEUE_DEPTH`` records. The displaced lookup is answered by that
 table as a miss (the chooser as weakly global) and is counted. It is never
 stalled. With the queue below half full and no access refused for 8 cycles,
-no lookup is displaced.
+no lookup is displaced. Cycles in which the table's own older writes hold the
+bank do not count toward the 8, so one update read can wait longer than 8
+cycles while older writes of that table drain.
 
 6.4 Summary
 -----------
@@ -405,7 +408,15 @@ access takes about 8 ``cfg_clk`` cycles.
 
 A request is accepted only while neither domain is in reset and the previous
 handshake has fully ended. The clk domain's reset state reaches ``cfg_clk``
-through a synchronizer.
+through a synchronizer, so a request can still be accepted in the first two
+``cfg_clk`` cycles after ``rst_n`` is asserted. Such a request is completed
+with ``cfg_ack`` and read data 0. After a clk-domain reset the clk side takes
+no request until it has seen the registered request low, so a request from
+before the reset is never performed after it.
+
+The handshake needs ``clk`` to run at least twice as fast as ``cfg_clk``
+(it runs nine times as fast) and ``rst_n`` to stay asserted for at least
+three ``cfg_clk`` cycles.
 
 7.2 Resets
 ----------
@@ -419,8 +430,8 @@ Each side's handshake state is reset only by its own reset.
    =================================== ===========================================================
    rst_n asserted, no request          No request is accepted until the clk domain leaves reset
    rst_n asserted, request outstanding cfg_ack rises with cfg_rdata 0 or the register's value. A
-                                       write may or may not have been performed, and the reset
-                                       clears the registers anyway
+                                       write is performed at most once, and only before the
+                                       reset, which then clears it
    rst_n asserted while cfg_ack high   The handshake ends normally when the master lowers cfg_req
    cfg_rst_n asserted, any step        cfg_ack and cfg_rdata go to 0 and the registered request
                                        falls. A write that had crossed is performed exactly once,
