@@ -76,7 +76,8 @@ register, or from a register and one gate.
    ================== ===== ===== ========= ===============================================
 
 ``test_mode`` and ``mbist_mode`` may change only while ``rst_n`` is low.
-``UPDATE_QUEUE_DEPTH`` is a parameter of ``itp`` (accepted range 12 to 18).
+``UPDATE_QUEUE_DEPTH`` is a parameter of ``itp`` (accepted range 12 to 18,
+default 18).
 
 3 Lookup
 ========
@@ -262,7 +263,8 @@ cycle r+1:
 A redirect that names an entry neither live nor open still cancels every
 lookup accepted in cycle r or earlier, restores nothing and is counted as
 stale. When a redirect and a cancel act in the same cycle, the redirect
-alone takes effect. Redirects in consecutive cycles act in order, and the
+alone takes effect, and the cancel is still counted. A cancel in the cycle
+after a redirect returns to the state that the redirect left. Redirects in consecutive cycles act in order, and the
 second is judged against the state that the first left.
 
 4.5 Retire
@@ -272,7 +274,9 @@ Each accepted retire record frees checkpoints by its metadata. The new head
 is ``ckpt+1`` when ``ckpt_taken`` is set and ``ckpt`` otherwise. The head
 moves there only when that lies between the current head and the allocation
 pointer after any redirect or cancel of the same cycle (modulo 32). Otherwise
-it stays. Because retire is in program order, this frees every entry of an
+it stays. A record accepted in cycle a moves the head at the end of cycle
+a+1, and the 31-entry rule for a response on the pins in cycle r counts the
+entries live after the events of cycle r-1. Because retire is in program order, this frees every entry of an
 older branch, including entries taken by hits that a redirect later squashed.
 
 5 Retire and Training
@@ -433,8 +437,8 @@ Each side's handshake state is reset only by its own reset.
                                        write is performed at most once, and only before the
                                        reset, which then clears it
    rst_n asserted while cfg_ack high   The handshake ends normally when the master lowers cfg_req
-   cfg_rst_n asserted, any step        cfg_ack and cfg_rdata go to 0 and the registered request
-                                       falls. A write that had crossed is performed exactly once,
+   cfg_rst_n asserted, any step        cfg_ack and cfg_rdata go to 0 at the next cfg_clk edge and
+                                       the registered request falls. A write that had crossed is performed exactly once,
                                        and one that had not is dropped
    First request after either reset    Completes normally once both domains are out of reset
    =================================== ===========================================================

@@ -235,6 +235,7 @@ package itp_model_pkg;
     bit [39:0] file [32];
     bit [4:0]  head;
     bit [4:0]  alloc;
+    bit [4:0]  head_lagged;
 
     longint    count_low [COUNTERS];
     longint    count_high [COUNTERS];
@@ -285,6 +286,7 @@ package itp_model_pkg;
       foreach (file[i]) file[i] = '0;
       head = '0;
       alloc = '0;
+      head_lagged = '0;
       foreach (count_low[i]) begin
         count_low[i] = 0;
         count_high[i] = 0;
@@ -333,8 +335,9 @@ package itp_model_pkg;
       end
       words.push_back(settled[table_number][index]);
       if (versions.exists(k)) begin
-        foreach (versions[k][i]) begin
-          if (versions[k][i].cycle <= upto) words.push_back(versions[k][i].word);
+        version_t list [$] = versions[k];
+        foreach (list[i]) begin
+          if (list[i].cycle <= upto) words.push_back(list[i].word);
         end
       end
     endfunction
@@ -483,6 +486,7 @@ package itp_model_pkg;
       bit [11:0] global_tag;
       bit [13:0] choice_index;
       bit        full;
+      bit        full_possible;
       bit        provider_exists;
       bit        matched;
       bit        gtc_parity_any, gtc_parity_all, gtc_displaced_any, gtc_displaced_all;
@@ -595,10 +599,12 @@ package itp_model_pkg;
         return $sformatf("pc %h: both caches hit and provider %b matches no chooser counter at %h (current row %h)",
                          lookup.pc, r.provider, choice_index, current(CHOOSER, choice_index[8:0]));
 
-      // Response
+      // Response. The head move of a record accepted in the previous cycle
+      // may or may not count yet.
       provider_exists = r.meta.gtc_hit || r.meta.ltc_hit;
-      full = live() >= 31;
-      if (r.hit != (provider_exists && !full))
+      full = live() >= 31 && 5'(alloc - head_lagged) >= 31;
+      full_possible = live() >= 31 || 5'(alloc - head_lagged) >= 31;
+      if (r.hit && !(provider_exists && !full) || !r.hit && provider_exists && !full_possible)
         return $sformatf("pc %h: hit %b, expected %b (gtc %b ltc %b, %0d live)", lookup.pc, r.hit,
                          provider_exists && !full, r.meta.gtc_hit, r.meta.ltc_hit, live());
       if (r.hit && !(r.meta.gtc_hit && r.meta.ltc_hit) && r.provider != r.meta.ltc_hit)
@@ -611,7 +617,7 @@ package itp_model_pkg;
       // Counters of responses
       if (r.hit && !r.provider) count(GLOBAL_HITS);
       if (r.hit && r.provider) count(LOCAL_HITS);
-      if (provider_exists && full) count(CKPT_FULL);
+      if (provider_exists && !r.hit) count(CKPT_FULL);
       count(PARITY_ERRORS, gtc_parity_all || lht_parity_all || ltc_parity_all,
             gtc_parity_any || lht_parity_any || ltc_parity_any);
       count(DISPLACED, gtc_displaced_all || lht_displaced_all || ltc_displaced_all || chooser_displaced_all,
@@ -674,6 +680,7 @@ package itp_model_pkg;
       end
 
       // Retire
+      head_lagged = head;
       if (inputs.retire_accepted) begin
         bit [4:0] new_head = inputs.retire_meta.ckpt + 5'(inputs.retire_meta.ckpt_taken);
         count(UPDATES);
