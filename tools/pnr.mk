@@ -1,0 +1,113 @@
+# ============================================================================
+# pnr.mk
+# Layout stages from floorplan to final database, run by laypnr
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools and folders
+# ----------------------------------------------------------------------------
+
+PNR           ?= laypnr
+PNR_THREADS   ?= 8
+PNR_DIR       ?= build/pnr
+PNR_NETLIST   ?= build/synth/itp.v
+PNR_SDC_FUNC  ?= constraints/itp_func.sdc
+PNR_SDC_MBIST ?= constraints/itp_mbist.sdc
+PNR_SDC_SHIFT ?= constraints/itp_shift.sdc
+PNR_HOOKS     ?= tools/pnr_hooks.tcl
+PNR_COMMON    := flow/settings.tcl
+ROUTE_COMMON  := $(PNR_COMMON) flow/route_settings.tcl $(PNR_HOOKS)
+
+PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
+          PNR_SDC_FUNC=$(PNR_SDC_FUNC) PNR_SDC_MBIST=$(PNR_SDC_MBIST) \
+          PNR_SDC_SHIFT=$(PNR_SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS)
+PNR_CMD = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+PNR_RUN = mkdir -p $(PNR_DIR)/logs && $(PNR_ENV) $(PNR_CMD)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/m7_reserve.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/1_floorplan.odb flow/macros.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/2_macros.log flow/macros.tcl
+
+$(PNR_DIR)/3_taps.odb: $(PNR_DIR)/2_macros.odb flow/taps.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/3_taps.log flow/taps.tcl
+
+$(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/3_taps.odb flow/pdn.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/4_pdn.log flow/pdn.tcl
+
+$(PNR_DIR)/5_pins.odb: $(PNR_DIR)/4_pdn.odb flow/pins.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/5_pins.log flow/pins.tcl
+
+$(PNR_DIR)/6_scan_swap.odb: $(PNR_DIR)/5_pins.odb flow/scan_swap.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/6_scan_swap.log flow/scan_swap.tcl
+
+$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl $(PNR_SDC_FUNC) $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/7_global_place.log flow/global_place.tcl
+
+$(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/8_scan_stitch.log flow/scan_stitch.tcl
+
+$(PNR_DIR)/9_detail_place.odb: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_SDC_FUNC) $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/9_detail_place.log flow/detail_place.tcl
+
+$(PNR_DIR)/reports/place_%.txt: $(PNR_DIR)/9_detail_place.odb flow/report_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_MBIST)
+	mkdir -p $(PNR_DIR)/logs && PLACE_MODE=$* $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/report_place_$*.log flow/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree to final database
+# ----------------------------------------------------------------------------
+
+$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_detail_place.odb flow/cts.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/10_cts.log flow/cts.tcl
+
+$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/11_global_route.log flow/global_route.tcl
+
+$(PNR_DIR)/12_detail_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/12_detail_route.log flow/detail_route.tcl
+
+# Hold is mended on the routed database, first in the functional mode and
+# then in shift, where the scan enable and the reset pins are timed.
+$(PNR_DIR)/13_eco_func.odb: $(PNR_DIR)/12_detail_route.odb flow/eco.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+	mkdir -p $(PNR_DIR)/logs && ECO_MODE=func ECO_FROM=12_detail_route ECO_TO=13_eco_func \
+	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/13_eco_func.log flow/eco.tcl
+
+$(PNR_DIR)/14_eco_shift.odb: $(PNR_DIR)/13_eco_func.odb flow/eco.tcl $(PNR_SDC_SHIFT) $(ROUTE_COMMON)
+	mkdir -p $(PNR_DIR)/logs && ECO_MODE=shift ECO_FROM=13_eco_func ECO_TO=14_eco_shift \
+	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/14_eco_shift.log flow/eco.tcl
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/14_eco_shift.odb flow/finish.tcl $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
+
+$(PNR_DIR)/reports/route_final_%.txt: $(PNR_DIR)/final.odb flow/report_route.tcl $(ROUTE_COMMON) \
+    $(PNR_SDC_FUNC) $(PNR_SDC_MBIST) $(PNR_SDC_SHIFT)
+	mkdir -p $(PNR_DIR)/logs && ROUTE_MODE=$* $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/report_final_$*.log flow/report_route.tcl
+
+# Each stage writes its DEF, and the last ones their netlists, with the database
+$(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
+$(PNR_DIR)/9_detail_place.v: $(PNR_DIR)/9_detail_place.odb ;
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan place place-reports cts route route-reports
+
+floorplan: $(PNR_DIR)/5_pins.odb
+
+place: $(PNR_DIR)/9_detail_place.odb
+
+place-reports: $(PNR_DIR)/reports/place_func.txt $(PNR_DIR)/reports/place_mbist.txt
+
+cts: $(PNR_DIR)/10_cts.odb
+
+route: $(PNR_DIR)/final.odb
+
+route-reports: $(PNR_DIR)/reports/route_final_func.txt $(PNR_DIR)/reports/route_final_mbist.txt \
+    $(PNR_DIR)/reports/route_final_shift.txt
