@@ -1,0 +1,68 @@
+# ==============================================================================
+# Makefile
+# Build, check and sign-off targets of itp
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+UPDATE_QUEUE_DEPTH ?= 18
+THREADS            ?= 4
+PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/itp.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all synth floorplan place floorplan-check sim model eqcheck early ci signoff clean FORCE
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Tool rules
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/sim.mk
+include checks/checks.mk
+
+# The last database and netlist of the flow that CI runs
+PLACED_DEF     ?= build/pnr/9_detail_place.def
+PLACED_NETLIST ?= build/pnr/9_detail_place.v
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing" >&2
+	@exit 1
+endif
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
+
+# A whole run rebuilds the layout first and reads the files that [files] names
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+clean:
+	rm -rf build/synth build/eqcheck build/pnr build/tb build/signoff build/signoff-ci build/signoff-early

@@ -1,0 +1,28 @@
+# ==============================================================================
+# itp_func.sdc
+# Functional mode constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk     -period 1111  [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds both test pins low, so the test clock mux selects
+# cfg_clk and the reset synchronizers are not bypassed.
+set_case_analysis 0 [get_ports test_mode]
+# The scan enable is low in every functional cycle. This also keeps the ICG
+# test enables off.
+set_case_analysis 0 [get_ports scan_en]
+# Memory BIST is off, so the collars pass the functional address and data.
+set_case_analysis 0 [get_ports mbist_mode]
+
+source constraints/itp_environment.sdc
+source constraints/itp_ports.sdc
+source constraints/itp_crossings.sdc
