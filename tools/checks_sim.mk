@@ -3,6 +3,11 @@
 # Poppy runs behind the scan shift and reset checks
 # ==============================================================================
 
+# The folders and the netlist come from checks/checks.mk, read first
+ifeq ($(SCAN_SHIFT_DIR)$(RESET_X_DIR),)
+$(error include checks/checks.mk before tools/checks_sim.mk)
+endif
+
 POPPY         ?= poppy
 CHECK_THREADS ?= 3
 
@@ -34,12 +39,12 @@ $(SCAN_SHIFT_DIR)/sim.log: $(SCAN_SHIFT_DIR)/files.f checks/scan_shift_tb.sv
 # Reset state of the RTL, four-state
 # ------------------------------------------------------------------------------
 
-$(RESET_X_DIR)/files.f: $(RTL_FILES) $(CHECK_SRAM_MODELS) checks/reset_x_tb.sv
+$(RESET_X_DIR)/files.f: $(RESET_X_RTL) $(CHECK_SRAM_MODELS) checks/reset_x_tb.sv
 	mkdir -p $(@D)
-	printf '%s\n' $(CHECK_SRAM_MODELS) $(RTL_FILES) checks/reset_x_tb.sv \
+	printf '%s\n' $(CHECK_SRAM_MODELS) $(RESET_X_RTL) checks/reset_x_tb.sv \
 	    $(addprefix -v ,$(CHECK_CELL_MODELS)) > $@
 
 $(RESET_X_DIR)/sim.log: $(RESET_X_DIR)/files.f
-	$(call poppy_run,-f $< --top reset_x_tb $(RESET_X_DEFINES) \
+	$(call poppy_run,-f $< --top reset_x_tb \
 	    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	    --cache $(RESET_X_DIR)/cache,600,$@)

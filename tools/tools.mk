@@ -66,7 +66,7 @@ synth: $(SYNTH_NETLIST)
 
 # eqcheck refuses a path through a link and inputs in its own folder, so the
 # job runs in the real folder behind build/ with its inputs in in/.
-EQ_DIR     := build/eqcheck
+EQ_DIR     := build/equivalence
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_LIBS    := $(call slow_libs,RVT LVT SLVT)
 
@@ -74,7 +74,7 @@ EQ_LIBS    := $(call slow_libs,RVT LVT SLVT)
 STRIP_SCAN_OUT := s{^(module\s+itp\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}sme; \
                   s{^(\s*)output\s+(\[15:0\]\s+)?scan_out\s*;}{$$1wire $$2scan_out;}m
 
-eqcheck: $(EQ_DIR)/equivalent
+equivalence: $(EQ_DIR)/equivalent
 
 $(EQ_DIR)/equivalent: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
