@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/itp.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place floorplan-check sim model eqcheck early ci signoff clean FORCE
+.PHONY: all synth floorplan place floorplan-check sim model equivalence early ci signoff clean FORCE
 
 all: synth
 
@@ -29,6 +29,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include checks/checks.mk
+include tools/checks_sim.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -60,9 +61,9 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
 	$(MAKE) place
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
 clean:
-	rm -rf build/synth build/eqcheck build/pnr build/tb build/signoff build/signoff-ci build/signoff-early
+	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/signoff build/signoff-ci build/signoff-early

@@ -7,38 +7,46 @@
 import argparse
 import itertools
 import os
-import random
 import re
+import shutil
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as gates  # noqa: E402
 
-SELECT_PORT = "mbist_mode"
-MUX_CELLS_LIMIT = 2
+SELECT_PORT       = "mbist_mode"
+MUX_CELLS_LIMIT   = 2
 PASS_LEVELS_LIMIT = 2
-COMMAND_REGISTERS = {"addr_in": "row_access_q[{bit}]", "wd_in": "data_access_q",
-                     "we_in": "write_access_q", "ce_in": "access_q"}
-CAPTURE_REGISTER = "capture_q[{bit}]"
+CAPTURE_REGISTER  = "capture_q[{bit}]"
+COMMAND_REGISTERS = {
+    "addr_in": "row_access_q[{bit}]",
+    "wd_in":   "data_access_q",
+    "we_in":   "write_access_q",
+    "ce_in":   "access_q",
+}
 X = None
 
 RULES = """\
 Rules, for each macro input pin (addr_in, wd_in, we_in, ce_in) and its
 command register in the collar (row_access_q[i], data_access_q,
 write_access_q, access_q of the same bank):
-  select    with mbist_mode 1 and every other input of the pin's logic cone
-            unknown, the pin is a known copy (true or inverted) of the
-            command register
-  function  with mbist_mode 0, no path carries the command register to the pin
+  select    with mbist_mode 1 the pin equals the command register, or its
+            complement, for every value of the other inputs of its cone
+  function  with mbist_mode 0 the pin does not depend on the command register
+            for any value of the other inputs of its cone
   bist leg  the command register reaches the pin through at most 2 cells that
             are not buffers or inverters (one 2:1 mux, drawn as one cell or
             as two)
-  levels    with mbist_mode 0, no path from a functional input to the pin
-            passes more than 2 cells that mbist_mode reduces to a buffer or
-            inverter of that path (one 2:1 mux, as one cell or as two)
+  levels    no path from a functional input to the pin passes more than 2
+            cells that mbist_mode 0 reduces to a buffer or inverter, that is
+            cells whose other inputs it holds constant (one 2:1 mux, as one
+            cell or as two)
 and for each bit of rd_out:
   read      every load reached through buffers and inverters is the D pin of
             a flop, and the bit reaches the capture_q flop of its bank
+Select and function are proved from ternary values where these suffice and
+by the z3 SMT solver otherwise. A question that z3 cannot answer fails.
 The cone of a pin stops at flops, latches, clock gates, macros and ports."""
 
 
@@ -101,9 +109,13 @@ def ternary(inputs, rows, values):
 class Design:
     def __init__(self, path):
         self.netlist = gates.load(path)
-        self.cells = Cells(gates.read_pin_directions(), gates.read_functions())
+        directions = gates.read_pin_directions()
+        functions = gates.read_functions()
+        directions[gates.ASSIGN] = {"A": "input", "Y": "output"}
+        functions[gates.ASSIGN] = {"Y": "A"}
+        self.cells = Cells(directions, functions)
         self.memo = {}
-        sys.setrecursionlimit(100000)
+        sys.setrecursionlimit(20000)
 
     def driver(self, net):
         drivers = self.netlist.drivers.get(net, [])
@@ -123,8 +135,8 @@ class Design:
     def value(self, net, scenario, forced, region=None, base=None):
         """Ternary value of a net with the forced nets held.
 
-        Outside region the value is that of the base scenario, which holds
-        the same nets but those of the region.
+        Nets outside region take their value from the base scenario, which
+        forces the same nets apart from those inside the region.
         """
         if net in forced:
             return forced[net]
@@ -171,176 +183,114 @@ class Design:
 
 
 # ----------------------------------------------------------------------------
-# Decision diagrams
+# Solver queries
 # ----------------------------------------------------------------------------
 
-class Diagram:
-    """Reduced ordered decision diagrams, with 0 and 1 as the leaves."""
+class Queries:
+    """Questions on pin cones, answered together by one SMT solver run."""
 
-    def __init__(self, limit=400000):
-        self.nodes = [None, None]
-        self.unique = {}
-        self.cache = {}
-        self.limit = limit
+    def __init__(self, design, select):
+        self.design = design
+        self.select = select
+        self.texts = []
 
-    def node(self, variable, low, high):
-        if low == high:
-            return low
-        key = (variable, low, high)
-        if key not in self.unique:
-            if len(self.nodes) > self.limit:
-                raise gates.Unreadable(f"decision diagram over {self.limit} nodes")
-            self.unique[key] = len(self.nodes)
-            self.nodes.append(key)
-        return self.unique[key]
+    def cone(self, net):
+        nets = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current.startswith("const:"):
+                continue
+            seen.add(current)
+            nets.append(current)
+            found = self.design.logic_driver(current)
+            if found:
+                _, output, cell, pins = found
+                stack.extend(pins[pin] for pin in self.design.cells.table(cell, output)[0])
+        return nets
 
-    def variable(self, index):
-        return self.node(index, 0, 1)
+    def define(self, nets, copy, held, lines, names):
+        for current in nets:
+            names[(copy, current)] = f"{copy}{len(names)}"
+            lines.append(f"(declare-const {names[(copy, current)]} Bool)")
+        for current in nets:
+            name = names[(copy, current)]
+            if current in held:
+                lines.append(f"(assert (= {name} {'true' if held[current] else 'false'}))")
+                continue
+            found = self.design.logic_driver(current)
+            if not found:
+                continue
+            _, output, cell, pins = found
+            expression = self.design.cells.functions[gates.base_name(cell)][output]
+            operands = {}
+            for pin in self.design.cells.table(cell, output)[0]:
+                operand = pins[pin]
+                if operand.startswith("const:"):
+                    operands[pin] = {"const:0": "false", "const:1": "true"}.get(operand)
+                    if operands[pin] is None:
+                        operands[pin] = f"free{len(names)}"
+                        names[("free", operand, len(names))] = operands[pin]
+                        lines.append(f"(declare-const {operands[pin]} Bool)")
+                else:
+                    operands[pin] = names.get((copy, operand)) or names[("shared", operand)]
+            lines.append(f"(assert (= {name} {gates.to_smt(gates.parse_function(expression), operands)}))")
 
-    def top(self, f):
-        return self.nodes[f][0] if f > 1 else float("inf")
+    def function(self, net, register_net, reached):
+        """Index of the answer: unsat when mbist_mode 0 keeps the register off the pin."""
+        nets = self.cone(net)
+        lines = ["(push)"]
+        names = {}
+        shared = [current for current in nets if current not in reached]
+        copied = [current for current in nets if current in reached]
+        self.define(shared, "shared", {self.select: 0}, lines, names)
+        self.define(copied, "low", {register_net: 0}, lines, names)
+        self.define(copied, "high", {register_net: 1}, lines, names)
+        if net not in reached:
+            lines.append("(assert false)")
+        else:
+            lines.append(f"(assert (distinct {names[('low', net)]} {names[('high', net)]}))")
+        lines += ["(check-sat)", "(pop)"]
+        self.texts.append("\n".join(lines))
+        return len(self.texts) - 1
 
-    def branch(self, f, variable, value):
-        if f <= 1 or self.nodes[f][0] != variable:
-            return f
-        return self.nodes[f][2] if value else self.nodes[f][1]
+    def copy(self, net, register_net, inverted):
+        """Index of the answer: unsat when mbist_mode 1 makes the pin a copy of the register."""
+        nets = self.cone(net)
+        lines = ["(push)"]
+        names = {}
+        self.define(nets, "shared", {self.select: 1}, lines, names)
+        if ("shared", register_net) in names:
+            relation = "=" if inverted else "distinct"
+            lines.append(f"(assert ({relation} {names[('shared', net)]} {names[('shared', register_net)]}))")
+        else:
+            lines.append("(assert true)")
+        lines += ["(check-sat)", "(pop)"]
+        self.texts.append("\n".join(lines))
+        return len(self.texts) - 1
 
-    def ite(self, f, g, h):
-        if f == 1:
-            return g
-        if f == 0:
-            return h
-        if g == h:
-            return g
-        if g == 1 and h == 0:
-            return f
-        key = (f, g, h)
-        if key in self.cache:
-            return self.cache[key]
-        variable = min(self.top(f), self.top(g), self.top(h))
-        low = self.ite(*(self.branch(x, variable, 0) for x in (f, g, h)))
-        high = self.ite(*(self.branch(x, variable, 1) for x in (f, g, h)))
-        result = self.node(variable, low, high)
-        self.cache[key] = result
-        return result
-
-    def negate(self, f):
-        return self.ite(f, 0, 1)
-
-
-def exact(design, net, register_net, reached, select, mode, reach_depth):
-    """Pin as a decision diagram of its cone, cut reach_depth cells back.
-
-    Nets past the cut, flops and ports become free variables. Nets that the
-    command register reaches are never cut, so no free variable depends on it.
-    Gives the pin with the register at 0 and at 1 and the register variable.
-    """
-    diagram = Diagram()
-    variables = {}
-
-    def free(name):
-        if name not in variables:
-            variables[name] = diagram.variable(len(variables))
-        return variables[name]
-
-    def build(current, depth, register_value, memo):
-        if current == select:
-            return mode
-        if current == register_net:
-            return free(register_net) if register_value is None else register_value
-        if current.startswith("const:"):
-            return {"const:0": 0, "const:1": 1}.get(current, free(current))
-        if current in memo:
-            return memo[current]
-        found = design.logic_driver(current)
-        if not found or (depth >= reach_depth and current not in reached):
-            return free(current)
-        _, output, cell, pins = found
-        inputs, rows = design.cells.table(cell, output)
-        operands = [build(pins[pin], depth + 1, register_value, memo) for pin in inputs]
-
-        def expand(index, first, count):
-            if count == 1 or len(set(rows[first:first + count])) == 1:
-                return rows[first]
-            half = count // 2
-            return diagram.ite(operands[index], expand(index + 1, first + half, half),
-                               expand(index + 1, first, half))
-
-        memo[current] = expand(0, 0, len(rows))
-        return memo[current]
-
-    free(register_net)
-    low = build(net, 0, 0, {})
-    high = build(net, 0, 1, {})
-    both = build(net, 0, None, {})
-    return diagram, low, high, both, variables[register_net]
-
-
-def simulate(design, net, register_net, select, mode, lanes=4096, seed=1):
-    """Pin over random values of its whole cone, register at 0 and at 1."""
-    generator = random.Random(seed)
-    ones = (1 << lanes) - 1
-    leaves = {}
-
-    def value(current, register_value, memo):
-        if current == select:
-            return ones if mode else 0
-        if current == register_net:
-            return register_value
-        if current.startswith("const:"):
-            return {"const:0": 0, "const:1": ones}.get(current, 0)
-        if current in memo:
-            return memo[current]
-        found = design.logic_driver(current)
-        if not found:
-            if current not in leaves:
-                leaves[current] = generator.getrandbits(lanes)
-            return leaves[current]
-        _, output, cell, pins = found
-        expression = design.cells.functions[gates.base_name(cell)][output]
-        inputs = design.cells.table(cell, output)[0]
-        memo[current] = gates.evaluate(expression, {pin: value(pins[pin], register_value, memo)
-                                                    for pin in inputs}, ones)
-        return memo[current]
-
-    return value(net, 0, {}), value(net, ones, {}), ones
-
-
-def decide(design, net, register_net, reached, select, key):
-    """Select and function rules: proved, refuted or undecided.
-
-    Ternary values and decision diagrams of a cut cone can only prove a rule.
-    Random values of the whole cone can only refute one. A rule that neither
-    settles is undecided and fails.
-    """
-    base = ("select", {select: 1})
-    low = design.value(net, f"select:{key}:0", {select: 1, register_net: 0}, reached, base)
-    high = design.value(net, f"select:{key}:1", {select: 1, register_net: 1}, reached, base)
-    verdicts = {"select": "proved" if low is not X and high is not X and low != high else None,
-                "function": None}
-
-    for reach_depth in (4, 8, 16):
+    def run(self, folder, seconds):
+        if not self.texts:
+            return []
+        solver = shutil.which("z3")
+        if solver is None:
+            raise gates.Unreadable("the SMT solver z3 is not installed")
+        os.makedirs(folder, exist_ok=True)
+        path = os.path.join(folder, "bist_paths.smt2")
+        with open(path, "w") as handle:
+            handle.write("(set-logic QF_UF)\n" + "\n".join(self.texts) + "\n")
         try:
-            if verdicts["select"] is None:
-                diagram, _, _, both, variable = exact(design, net, register_net, reached, select, 1,
-                                                      reach_depth)
-                if both in (variable, diagram.negate(variable)):
-                    verdicts["select"] = "proved"
-            if verdicts["function"] is None:
-                _, low, high, _, _ = exact(design, net, register_net, reached, select, 0, reach_depth)
-                if low == high:
-                    verdicts["function"] = "proved"
-        except gates.Unreadable:
-            break
+            run = subprocess.run([solver, "-smt2", f"-T:{seconds}", path], capture_output=True,
+                                 text=True, timeout=seconds + 30)
+        except subprocess.TimeoutExpired:
+            raise gates.Unreadable(f"z3 ran over {seconds} s on {path}")
+        answers = run.stdout.split()
+        if len(answers) != len(self.texts) or not set(answers) <= {"sat", "unsat", "unknown"}:
+            raise gates.Unreadable(f"z3 gave {len(answers)} answers to {len(self.texts)} questions "
+                                   f"on {path}: {(run.stdout + run.stderr)[:200]}")
+        return answers
 
-    if verdicts["select"] is None:
-        low, high, ones = simulate(design, net, register_net, select, 1)
-        follows = (low ^ high) == ones and low in (0, ones)
-        verdicts["select"] = "undecided" if follows else "refuted"
-    if verdicts["function"] is None:
-        low, high, _ = simulate(design, net, register_net, select, 0)
-        verdicts["function"] = "undecided" if low == high else "refuted"
-    return verdicts
 
 # ----------------------------------------------------------------------------
 # Macro inputs
@@ -404,15 +354,50 @@ def pass_levels(design, net, memo, select):
     return result
 
 
-def check_inputs(design, macros, results):
+def blocked(design, register_net, net, edges, select):
+    """Quick proof that mbist_mode 0 keeps the register off the pin.
+
+    A cell passes the register on when some values of its other unknown
+    inputs let the output follow it. Reconvergent paths can make this say
+    no proof where the solver finds one.
+    """
+    tainted = {register_net}
+    changed = True
+    while changed:
+        changed = False
+        for source, instance, input_pin, output, target in edges:
+            if source not in tainted or target in tainted:
+                continue
+            cell, pins = design.netlist.instances[instance]
+            inputs, rows = design.cells.table(cell, output)
+            values = [X if pin == input_pin else design.value(pins[pin], "function", {select: 0})
+                      for pin in inputs]
+            position = inputs.index(input_pin)
+            others = [index for index, value in enumerate(values) if value is X and index != position]
+            for fill in itertools.product((0, 1), repeat=len(others)):
+                row = list(values)
+                for index, value in zip(others, fill):
+                    row[index] = value
+                row[position] = 0
+                low = rows[int("".join(map(str, row)), 2)]
+                row[position] = 1
+                if rows[int("".join(map(str, row)), 2)] != low:
+                    tainted.add(target)
+                    changed = True
+                    break
+    return net not in tainted
+
+
+def check_inputs(design, macros, results, work_dir):
     select = SELECT_PORT
     if select not in design.netlist.ports:
         raise gates.Unreadable(f"no {select} port in the netlist")
     registers = {}
-    level_memo = {}
-    worst_depth = 0
-    worst_levels = 0
+    pending = []
+    queries = Queries(design, select)
     counts = {}
+
+    # Quick proofs, and solver questions for the rest
     for macro, (cell, pins) in sorted(macros.items()):
         bank = macro.split(".g_sram")[0]
         for pin, net in sorted(pins.items()):
@@ -430,43 +415,58 @@ def check_inputs(design, macros, results):
             key = f"{bank}.{register}"
             if key not in registers:
                 register_net, name = find_register(design, bank, register)
-                reach = design.forward(register_net) if register_net else None
+                reach = design.forward(register_net) if register_net else (set(), [])
                 registers[key] = (register_net, name, reach)
-            register_net, name, reach = registers[key]
+            register_net, name, (reached, edges) = registers[key]
             if register_net is None:
                 results.append((False, "select", f"{where}: command register not found ({name})"))
                 continue
 
-            # Select and function
-            reached, edges = reach
-            verdicts = decide(design, net, register_net, reached, select, key)
-            if verdicts["select"] != "proved":
-                results.append((False, "select", f"{where}: with {select} 1 the pin "
-                                f"{'is not' if verdicts['select'] == 'refuted' else 'could not be shown to be'} "
-                                f"a copy of {name}"))
-                continue
-            if verdicts["function"] != "proved":
-                results.append((False, "function", f"{where}: with {select} 0 a path "
-                                f"{'still carries' if verdicts['function'] == 'refuted' else 'may carry'} {name}"))
-                continue
+            base = ("select", {select: 1})
+            low = design.value(net, f"select:{key}:0", {select: 1, register_net: 0}, reached, base)
+            high = design.value(net, f"select:{key}:1", {select: 1, register_net: 1}, reached, base)
+            if low is not X and high is not X and low != high:
+                copy = True
+            else:
+                copy = (queries.copy(net, register_net, False), queries.copy(net, register_net, True))
+            off = True if blocked(design, register_net, net, edges, select) \
+                else queries.function(net, register_net, reached)
+            pending.append((where, net, name, register_net, edges, copy, off))
 
-            # BIST leg
-            depth = mux_depth(design, edges, register_net, net)
-            worst_depth = max(worst_depth, depth)
-            if depth < 0 or depth > MUX_CELLS_LIMIT:
-                results.append((False, "bist leg", f"{where}: {name} reaches the pin through {depth} cells "
-                                f"besides buffers and inverters (limit {MUX_CELLS_LIMIT})"))
-                continue
+    answers = queries.run(work_dir, 600)
+    level_memo = {}
+    worst_depth = 0
+    worst_levels = 0
+    for where, net, name, register_net, edges, copy, off in pending:
 
-            # Levels
-            levels = pass_levels(design, net, level_memo, select)
-            worst_levels = max(worst_levels, levels)
-            if levels > PASS_LEVELS_LIMIT:
-                results.append((False, "levels", f"{where}: a functional path passes {levels} cells that "
-                                f"{select} 0 reduces to a wire (limit {PASS_LEVELS_LIMIT})"))
-                continue
-            results.append((True, "input", where))
-    return counts, worst_depth, worst_levels
+        # Select and function
+        if copy is not True and "unsat" not in (answers[copy[0]], answers[copy[1]]):
+            unknown = "unknown" in (answers[copy[0]], answers[copy[1]])
+            results.append((False, "select", f"{where}: with {select} 1 the pin "
+                            f"{'could not be shown to be' if unknown else 'is not'} a copy of {name}"))
+            continue
+        if off is not True and answers[off] != "unsat":
+            results.append((False, "function", f"{where}: with {select} 0 a path "
+                            f"{'may carry' if answers[off] == 'unknown' else 'still carries'} {name}"))
+            continue
+
+        # BIST leg
+        depth = mux_depth(design, edges, register_net, net)
+        worst_depth = max(worst_depth, depth)
+        if depth < 0 or depth > MUX_CELLS_LIMIT:
+            results.append((False, "bist leg", f"{where}: {name} reaches the pin through {depth} cells "
+                            f"besides buffers and inverters (limit {MUX_CELLS_LIMIT})"))
+            continue
+
+        # Levels
+        levels = pass_levels(design, net, level_memo, select)
+        worst_levels = max(worst_levels, levels)
+        if levels > PASS_LEVELS_LIMIT:
+            results.append((False, "levels", f"{where}: a functional path passes {levels} cells that "
+                            f"{select} 0 reduces to a wire (limit {PASS_LEVELS_LIMIT})"))
+            continue
+        results.append((True, "input", where))
+    return counts, worst_depth, worst_levels, len(answers)
 
 
 # ----------------------------------------------------------------------------
@@ -522,6 +522,7 @@ def main():
                                      epilog=RULES, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--expect-macros", type=int, default=16)
+    parser.add_argument("--work-dir", default="build/checks/bist_paths")
     arguments = parser.parse_args()
 
     results = []
@@ -531,7 +532,7 @@ def main():
                   if design.cells.kind(entry[0]) == "macro"}
         if len(macros) != arguments.expect_macros:
             raise gates.Unreadable(f"{len(macros)} macros instead of {arguments.expect_macros}")
-        counts, depth, levels = check_inputs(design, macros, results)
+        counts, depth, levels, questions = check_inputs(design, macros, results, arguments.work_dir)
         reads = check_reads(design, macros, results)
     except (gates.Unreadable, KeyError, ValueError, IndexError, RecursionError) as error:
         print(f"FAIL unreadable: {error}")
@@ -548,7 +549,7 @@ def main():
     summary = ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
     print(f"{'PASS' if not input_failures else 'FAIL'} macro inputs: {inputs - input_failures} of {inputs} "
           f"({summary}) selected once by {SELECT_PORT}; command register through at most {depth} cells, "
-          f"at most {levels} pass cells on a functional path")
+          f"at most {levels} pass cells on a functional path ({questions} solver questions)")
     print(f"{'PASS' if not read_failures else 'FAIL'} read data: {reads - read_failures} of {reads} rd_out bits "
           "reach only flop D pins through buffers and inverters")
     if failures:

@@ -13,6 +13,9 @@ LEF_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
+# Bits of an assign statement act as a buffer cell of this name
+ASSIGN = "assign"
+
 TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\\S+|[A-Za-z_][A-Za-z0-9_$]*"
                    r"|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S", re.S)
 
@@ -87,7 +90,8 @@ def read_functions(lib_dir=LIB_DIR):
 # ----------------------------------------------------------------------------
 
 def parse_function(expression):
-    """Liberty function as a Python expression over the names it uses."""
+    """Liberty function as a tree of ("not", x), ("and" | "or" | "xor", x, y),
+    ("pin", name) and ("const", 0 | 1)."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[()!'*&+|^]", expression)
     position = 0
 
@@ -97,64 +101,88 @@ def parse_function(expression):
     def take():
         nonlocal position
         position += 1
-        return tokens[position - 1]
+        return tokens[position - 1] if position <= len(tokens) else None
 
     def primary():
         token = take()
         if token == "!":
-            return f"(~{primary()})"
+            return ("not", primary())
         if token == "(":
-            text = disjunction()
+            tree = disjunction()
             if take() != ")":
                 raise Unreadable(f"unbalanced function {expression}")
         elif token in ("0", "1"):
-            text = f"({token} * ONES)"
+            tree = ("const", int(token))
         elif token and re.match(r"[A-Za-z_]", token):
-            text = f"values['{token}']"
+            tree = ("pin", token)
         else:
             raise Unreadable(f"unparsed function {expression}")
         while peek() == "'":
             take()
-            text = f"(~{text})"
-        return text
+            tree = ("not", tree)
+        return tree
 
     def conjunction():
-        text = primary()
+        tree = primary()
         while peek() is not None and peek() not in (")", "+", "|", "^"):
             if peek() in ("*", "&"):
                 take()
-            text = f"({text} & {primary()})"
-        return text
+            tree = ("and", tree, primary())
+        return tree
 
     def exclusive():
-        text = conjunction()
+        tree = conjunction()
         while peek() == "^":
             take()
-            text = f"({text} ^ {conjunction()})"
-        return text
+            tree = ("xor", tree, conjunction())
+        return tree
 
     def disjunction():
-        text = exclusive()
+        tree = exclusive()
         while peek() in ("+", "|"):
             take()
-            text = f"({text} | {exclusive()})"
-        return text
+            tree = ("or", tree, exclusive())
+        return tree
 
-    text = disjunction()
+    tree = disjunction()
     if position != len(tokens):
         raise Unreadable(f"unparsed function {expression}")
-    return text
+    return tree
+
+
+def to_python(tree):
+    kind = tree[0]
+    if kind == "pin":
+        return f"values['{tree[1]}']"
+    if kind == "const":
+        return "ONES" if tree[1] else "0"
+    if kind == "not":
+        return f"(~{to_python(tree[1])})"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({to_python(tree[1])} {operator} {to_python(tree[2])})"
+
+
+def to_smt(tree, names):
+    """SMT-LIB text of a function, with pins named by the names dict."""
+    kind = tree[0]
+    if kind == "pin":
+        return names[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {to_smt(tree[1], names)})"
+    return f"({kind} {to_smt(tree[1], names)} {to_smt(tree[2], names)})"
 
 
 FUNCTIONS = {}
 
 
-def evaluate(expression, values, ones=1):
-    """Value of a Liberty function, bitwise over the bits of ones."""
+def evaluate(expression, values):
+    """Value (0 or 1) of a Liberty function for values of its pins."""
     if expression not in FUNCTIONS:
-        FUNCTIONS[expression] = eval(f"lambda values, ONES: {parse_function(expression)}")
+        FUNCTIONS[expression] = eval(f"lambda values, ONES: {to_python(parse_function(expression))}")
     try:
-        return FUNCTIONS[expression](values, ones) & ones
+        return FUNCTIONS[expression](values, 1) & 1
     except KeyError as error:
         raise Unreadable(f"pin {error} of function {expression} has no value")
 
@@ -203,6 +231,13 @@ def read_verilog(path):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"netlist: {error}")
+    try:
+        return parse_verilog(path, text)
+    except (IndexError, ValueError) as error:
+        raise Unreadable(f"{path}: unparsed text ({error})")
+
+
+def parse_verilog(path, text):
     netlist = Netlist()
     tokens = list(tokens_of(text))
     position = 0
@@ -284,8 +319,7 @@ def read_verilog(path):
             if len(left) != len(right):
                 raise Unreadable(f"{path}: assign of unequal widths at token {position}")
             for target, source in zip(left, right):
-                name = f"assign:{target}"
-                netlist.instances[name] = ("assign", {"A": source, "Y": target})
+                netlist.instances[f"assign:{target}"] = (ASSIGN, {"A": source, "Y": target})
             continue
 
         cell = keyword
@@ -345,7 +379,7 @@ def connect(netlist, directions):
                 netlist.loads.setdefault(bit, []).append(("PORT", bit))
     unknown = set()
     for name, (cell, pins) in netlist.instances.items():
-        if cell == "assign":
+        if cell == ASSIGN:
             cell_pins = {"A": "input", "Y": "output"}
         else:
             cell_pins = directions.get(cell)

@@ -9,14 +9,17 @@ import re
 import sys
 
 CONTROLS = ["lu_req_ready", "lu_rsp_valid", "rt_ready", "cfg_ack", "mbist_done", "mbist_fail", "scan_out"]
+
+# Outputs that a valid bit qualifies, read only while it is high
 DATA = {
-    "lu_rsp_hit": "lu_rsp_valid",
+    "lu_rsp_hit":      "lu_rsp_valid",
     "lu_rsp_provider": "lu_rsp_valid",
-    "lu_rsp_target": "lu_rsp_valid",
-    "lu_rsp_ckpt": "lu_rsp_valid",
-    "lu_rsp_meta": "lu_rsp_valid",
-    "cfg_rdata": "cfg_ack",
+    "lu_rsp_target":   "lu_rsp_valid",
+    "lu_rsp_ckpt":     "lu_rsp_valid",
+    "lu_rsp_meta":     "lu_rsp_valid",
+    "cfg_rdata":       "cfg_ack",
 }
+
 CLEAR_LIMIT = 270
 
 
@@ -68,15 +71,15 @@ def main():
            if ready >= 0 else f"clear: lu_req_ready and rt_ready not both high within {CLEAR_LIMIT} cycles")
     for name in CONTROLS:
         first = controls[name]
-        report(first < 0, f"{name}: known in {cycles} cycles after the release" if first < 0
-               else f"{name}: unknown {first} cycles after the release")
+        report(first < 0, f"{name}: known in every one of {cycles} cycles after the release" if first < 0
+               else f"{name}: unknown at cycle {first} after the release")
     for name, qualifier in DATA.items():
         reads, first = data[name]
         if reads == 0:
             report(False, f"{name}: {qualifier} never rose, so it was never read")
         else:
-            report(first < 0, f"{name}: known in {reads} cycles with {qualifier} high" if first < 0
-                   else f"{name}: unknown with {qualifier} high, {first} cycles after the release")
+            report(first < 0, f"{name}: known while {qualifier} was high ({reads} cycles)" if first < 0
+                   else f"{name}: unknown with {qualifier} high at cycle {first} after the release")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as gates  # noqa: E402
 
 CHAIN_COUNT = 16
-PAD_BITS = 64
+PAD_BITS    = 64
 
 
 def read_chains(path):
@@ -55,24 +55,14 @@ def prepare(arguments):
             if cell is None or not gates.base_name(cell).startswith("SDFH"):
                 raise gates.Unreadable(f"chain {chain} member {name} is {cell or 'missing'} in the netlist")
 
-    # Every chain stage drives QN, so an odd chain inverts
-    os.makedirs(arguments.out, exist_ok=True)
-    longest = max(len(members) for members in chains.values())
-    with open(os.path.join(arguments.out, "chains.svh"), "w") as header:
-        header.write(f"localparam int CHAIN_COUNT = {CHAIN_COUNT};\n")
-        header.write(f"localparam int SHIFT_BITS  = {longest + PAD_BITS};\n")
-        header.write(f"localparam int CYCLES      = {2 * longest + PAD_BITS};\n")
-    with open(os.path.join(arguments.out, "chains.txt"), "w") as table:
-        for chain in range(CHAIN_COUNT):
-            table.write(f"{chain} {len(chains[chain])} {len(chains[chain]) % 2}\n")
-
     # Views of the L and SL cells call the RVT model, and physical cells are empty
+    os.makedirs(arguments.out, exist_ok=True)
     used = sorted({cell for cell, _ in design.instances.values()})
     with open(os.path.join(arguments.out, "cell_views.v"), "w") as views:
         for cell in used:
             pins = directions.get(cell)
             if pins is None:
-                if cell.startswith("fakeram"):
+                if cell.startswith("fakeram") or cell == gates.ASSIGN:
                     continue
                 raise gates.Unreadable(f"no LEF view of {cell}")
             if gates.is_physical(pins):
@@ -87,6 +77,16 @@ def prepare(arguments):
                 views.write(f"  {pins[pin]} {pin};\n")
             connections = ", ".join(f".{pin}({pin})" for pin in signals)
             views.write(f"  {rvt} u_rvt ({connections});\nendmodule\n\n")
+
+    # Every chain stage drives QN, so an odd chain inverts
+    longest = max(len(members) for members in chains.values())
+    with open(os.path.join(arguments.out, "chains.svh"), "w") as header:
+        header.write(f"localparam int CHAIN_COUNT = {CHAIN_COUNT};\n")
+        header.write(f"localparam int SHIFT_BITS  = {longest + PAD_BITS};\n")
+        header.write(f"localparam int CYCLES      = {2 * longest + PAD_BITS};\n")
+    with open(os.path.join(arguments.out, "chains.txt"), "w") as table:
+        for chain in range(CHAIN_COUNT):
+            table.write(f"{chain} {len(chains[chain])} {len(chains[chain]) % 2}\n")
     print(f"{len(chains)} chains of {min(len(m) for m in chains.values())} to {longest} flops, "
           f"{len(used)} cell types")
     return 0
@@ -121,15 +121,18 @@ def judge(arguments):
     sent = {}
     seen = {}
     done = False
+    exit_code = None
     for line in log:
         match = re.match(r"^SCAN_(IN|OUT) (\d+) ([01xz]+)$", line.strip())
         if match:
             (sent if match.group(1) == "IN" else seen)[int(match.group(2))] = match.group(3)
         elif line.strip() == "SCAN DONE":
             done = True
-    if not done or sorted(sent) != sorted(expected) or sorted(seen) != sorted(expected):
+        elif re.fullmatch(r"EXIT \d+", line.strip()):
+            exit_code = int(line.split()[1])
+    if exit_code != 0 or not done or sorted(sent) != sorted(expected) or sorted(seen) != sorted(expected):
         print(f"FAIL scan shift: the simulation did not finish with {len(expected)} chains "
-              f"(see {arguments.log})")
+              f"(exit {exit_code}, see {arguments.log})")
         return 2
 
     failed = 0
@@ -144,9 +147,14 @@ def judge(arguments):
                   f"{'inverted' if invert else 'true'}")
             continue
         failed += 1
-        found = measure(bits_in, bits_out, len(bits_out) - len(bits_in) + 1)
-        seen_as = (f"the output repeats the input after {found[0]} cycles, "
-                   f"{'inverted' if found[1] else 'true'}") if found else "the output repeats the input at no delay"
+        limit = len(bits_out) - len(bits_in) + 1
+        found = measure(bits_in, bits_out, limit)
+        if found:
+            seen_as = f"the output repeats the input after {found[0]} cycles, {'inverted' if found[1] else 'true'}"
+        elif unknown == len(bits_in):
+            seen_as = "the output stays unknown"
+        else:
+            seen_as = f"the output repeats the input at no delay from 1 to {limit} cycles"
         print(f"FAIL chain {chain}: {len(wrong)} of {len(bits_in)} bits wrong ({unknown} unknown), "
               f"first at cycle {wrong[0]}; chain file gives {length} flops, "
               f"{'inverted' if invert else 'true'}; {seen_as}")
