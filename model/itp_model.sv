@@ -414,15 +414,12 @@ package itp_model_pkg;
       foreach (access_high[i]) access_high[i] = count_high[i];
     endfunction
 
-    // Expected stuck-bit result: March C- first reads the faulty row with the
-    // stuck value opposed on up(r0,w1) or up(r1,w0), so the row is recorded.
-    function void expect_bist_fault(int macro, int row);
-      bist_fail_expected = '0;
-      foreach (bist_row_expected[n]) bist_row_expected[n] = '0;
-      if (macro >= 0) begin
-        bist_fail_expected[macro] = 1'b1;
-        bist_row_expected[macro] = 8'(row);
-      end
+    // Expected result of stuck cells, one row per failing macro. March C-
+    // first reads a stuck cell against its stuck value in up(r0,w1) or
+    // up(r1,w0), so the stuck row is the first failing row.
+    function void expect_bist_faults(bit [15:0] failing, int rows [16]);
+      bist_fail_expected = failing;
+      foreach (bist_row_expected[n]) bist_row_expected[n] = failing[n] ? 8'(rows[n]) : 8'h00;
       bist_done_expected = 1'b0;
     endfunction
 

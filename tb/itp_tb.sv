@@ -28,12 +28,15 @@ module itp_tb;
   end
 
   // The control clock starts out of phase and runs at 10 ns, so its edges
-  // drift slowly across the main clock.
+  // drift slowly across the main clock. It is held high in test mode, where
+  // the control port must run from clk alone.
+  bit cfg_clock_stopped = 1'b0;
+
   initial begin
     #3.3;
     forever begin
       #5.0 cfg_clk = 1'b1;
-      #5.0 cfg_clk = 1'b0;
+      #5.0 cfg_clk = cfg_clock_stopped;
     end
   end
 
@@ -182,6 +185,11 @@ module itp_tb;
   longint      retire_offered_cycles = 0;
   longint      retire_accepted_cycles = 0;
   bit          measure_retire = 1'b0;
+  int          rate_worst = 100;
+
+  // Records that entered the update queue since the reset, which give the
+  // queue slot of the next one
+  longint      records_enqueued = 0;
 
   bit          trace = 1'b0;
   bit [63:0]   random_state = 64'h2545_f491_4f6c_dd1d;
@@ -201,13 +209,18 @@ module itp_tb;
   // Failure and pass
   // ----------------------------------------------------------------------------
 
+  // $finish lets the other processes run to the end of the time step, so a
+  // failure must also keep the closing line from reading BENCH PASS.
+  bit failed = 1'b0;
+
   task automatic fail(string reason);
-    $display("BENCH FAIL test %s cycle %0d: %s", test_name, model.cycle, reason);
+    if (!failed) $display("BENCH FAIL test %s cycle %0d: %s", test_name, model.cycle, reason);
+    failed = 1'b1;
     $finish;
   endtask
 
   task automatic pass();
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   endtask
 
@@ -228,6 +241,7 @@ module itp_tb;
       1: return loop_pc;
       2: return {24'h00_4000, 8'(random_below(256)), 4'h0, 8'(random_below(256)), 4'h0};
       3: return 48'h0000_1000_0000 + 48'(random_below(24)) * 48'h0000_0001_0104;
+      4: return hog_pc();
       default: return 48'(random64());
     endcase
   endfunction
@@ -277,6 +291,7 @@ module itp_tb;
       if (inputs.retire_accepted) retire_accepted_cycles++;
     end
     if (inputs.retire_accepted) begin
+      if (model.training_enable) records_enqueued++;
       void'(retire_queue.pop_front());
       last_retire_cycle = model.cycle;
       model.expect_idle = 1'b0;
@@ -419,7 +434,9 @@ module itp_tb;
   int          cfg_step = 0;
   int          cfg_reset_edges = 0;
 
-  always @(negedge cfg_clk) begin
+  wire cfg_master_clk = test_mode ? clk : cfg_clk;
+
+  always @(negedge cfg_master_clk) begin
     if (cfg_rst_n !== 1'b1) begin
       // Checked from the second falling edge, after one rising edge of
       // cfg_clk has passed in reset.
@@ -555,6 +572,7 @@ module itp_tb;
     phase = IN_RESET;
     model.reset();
     retire_queue.delete();
+    records_enqueued = 0;
   endtask
 
   task automatic clk_reset_release();
@@ -667,9 +685,6 @@ module itp_tb;
   // ----------------------------------------------------------------------------
 
   task automatic test_workload();
-    bit [31:0] data;
-    int        rate;
-
     start_up();
     count_stalls = 1'b1;
     program_targets[48'h0000_1234_5678] = 48'h0000_1234_9a00;
@@ -679,12 +694,15 @@ module itp_tb;
     lookup_mode = 1;
     auto_retire = 1'b1;
     ticks(12);
-    measure_retire = 1'b1;
+    rate_begin();
     ticks(3000);
+    rate_end("loop");
 
     // One LHT and chooser bank kept busy by many rows
     lookup_mode = 2;
+    rate_begin();
     ticks(3000);
+    rate_end("one bank");
 
     // Branch mix with fetch following hits
     lookup_mode = 3;
@@ -693,6 +711,7 @@ module itp_tb;
       program_targets[pc] = 48'h0000_2000_0000 + 48'(i) * 48'h0000_0000_0440;
       if (i % 4 == 1) program_alternate[pc] = 48'h0000_3000_0000 + 48'(i) * 48'h0000_0000_0880;
     end
+    rate_begin();
     for (int i = 0; i < 3000; i++) begin
       if (response_before && response_before_value.hit && random_below(4) == 0) begin
         next_cancel = 1'b1;
@@ -701,17 +720,115 @@ module itp_tb;
       end
       tick();
     end
-    measure_retire = 1'b0;
-
+    rate_end("branch mix");
     quiet();
-    rate = int'(retire_accepted_cycles * 100 / retire_offered_cycles);
-    $display("FIGURE update_rate_pct %0d", rate);
+    check_counters();
+    check_register(10'h002);
+
+    // Bank hog of each table, from empty tables so that every lookup misses
+    // and the history stays at zero
+    reset_clk_domain();
+    for (int t = 0; t < 4; t++) bank_hog(table_t'(t), 2'(t));
+    check_counters();
+    check_register(10'h002);
+
+    $display("FIGURE update_rate_pct %0d", rate_worst);
     $display("FIGURE lookup_stall_cycles %0d", stall_cycles);
     $display("FIGURE lookup_latency_cycles %0d", latency_max);
     if (stall_cycles != 0) fail($sformatf("lu_req_ready low in %0d cycles after the clear", stall_cycles));
-    if (rate < 50) fail($sformatf("update rate %0d%% with retire offering every cycle", rate));
-    check_counters();
+  endtask
+
+  // Update rate of one phase with retire offering every cycle
+  task automatic rate_begin();
+    retire_offered_cycles = 0;
+    retire_accepted_cycles = 0;
+    measure_retire = 1'b1;
+  endtask
+
+  task automatic rate_end(string name);
+    int rate;
+    measure_retire = 1'b0;
+    if (retire_offered_cycles == 0) fail($sformatf("bench: no record offered in phase %s", name));
+    rate = int'(retire_accepted_cycles * 100 / retire_offered_cycles);
+    $display("phase %s: %0d records in %0d offered cycles, update rate %0d%%", name, retire_accepted_cycles, retire_offered_cycles, rate);
+    if (rate < rate_worst) rate_worst = rate;
+    if (rate < 50) fail($sformatf("update rate %0d%% in phase %s with retire offering every cycle", rate, name));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Bank hog
+  // ----------------------------------------------------------------------------
+
+  // Rows with bits 7:5 or 6:4 at 111 are reserved. Hog lookups read bank
+  // hog_bank of every table at other rows, and hog records write the hogged
+  // table at reserved rows of that bank. Their other tables are written in
+  // bank hog_bank ^ 2, which no lookup reads, so only the hogged table
+  // competes for its bank.
+  table_t   hog_table = GTC;
+  bit [1:0] hog_bank = 2'd0;
+
+  function automatic bit reserved_row(bit [7:0] row);
+    return row[7:5] == 3'b111 || row[6:4] == 3'b111;
+  endfunction
+
+  function automatic bit [47:0] hog_pc();
+    bit [7:0] row;
+    do row = 8'(random_below(256)); while (reserved_row(row));
+    return {14'h0, 12'h9c4, 10'h000, row, hog_bank, 2'b00};
+  endfunction
+
+  function automatic record_t hog_record(int serial);
+    record_t  record;
+    bit [1:0] spare = hog_bank ^ 2'd2;
+    bit [9:0] hogged = {3'b111, 5'(serial), hog_bank};
+    bit [9:0] other = {8'(serial), spare};
+    bit [9:0] lht = hog_table == LHT ? hogged : other;
+
+    record.meta = '0;
+    record.meta.gtc_index = hog_table == GTC ? hogged : other;
+    record.meta.ltc_index = hog_table == LTC ? hogged : other;
+    record.meta.chooser_index = hog_table == CHOOSER ? {5'(serial), 3'b111, 4'(serial), hog_bank} : {5'(serial), other[8:0]};
+    record.meta.gtc_tag = 12'(serial);
+    record.meta.ltc_tag = 12'(serial) ^ 12'hfff;
+    record.meta.ckpt = model.alloc;
+    record.pc = {14'h0, 12'h5c3, 10'h000, lht, 2'b00};
+    record.target = 48'h0000_5000_0000 + 48'(serial) * 48'h44;
+    return record;
+  endfunction
+
+  task automatic bank_hog(table_t hogged, bit [1:0] bank);
+    string   name = $sformatf("hog of %s bank %0d", hogged.name(), bank);
+    record_t record;
+    int      serial = 0;
+
+    hog_table = hogged;
+    hog_bank = bank;
+    lookup_mode = 4;
+    ticks(20);
+
+    // Three records with the queue below half full, so each access waits out
+    // the 8 refused cycles. Every record must be written within the
+    // completion bound plus 16 cycles for its read and write.
+    repeat (3) begin
+      record = hog_record(serial++);
+      retire(record.pc, record.target, record.meta);
+    end
+    drain();
+    ticks(model.completion_bound() + 16 * 3);
+    model.expect_idle = 1'b1;
     check_register(10'h002);
+
+    // Records offered every cycle
+    rate_begin();
+    for (int i = 0; i < 1500; i++) begin
+      if (retire_queue.size() < 2) begin
+        record = hog_record(serial++);
+        retire(record.pc, record.target, record.meta);
+      end
+      tick();
+    end
+    rate_end(name);
+    quiet();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1105,6 +1222,8 @@ module itp_tb;
       quiet();
     end
 
+    chooser_walks();
+
     // Alternating targets with several instances in flight
     program_targets[loop_branch] = 48'h0000_00aa_0000;
     program_alternate[loop_branch] = 48'h0000_00bb_0004;
@@ -1122,6 +1241,190 @@ module itp_tb;
     repeat (6) lookup_wait(loop_branch, r);
     quiet();
     check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Chooser walks
+  // ----------------------------------------------------------------------------
+
+  // Records of TRAINER_PC plant the cache entries and step the counters. Their
+  // own cache writes go to the scratch entries and their filler chooser
+  // writes to the scratch row, which no walked pc uses.
+  localparam bit [47:0] TRAINER_PC      = 48'h0000_0077_7000;
+  localparam bit [9:0]  SCRATCH_GTC     = 10'h3f2;
+  localparam bit [9:0]  SCRATCH_LTC     = 10'h3f3;
+  localparam bit [13:0] SCRATCH_CHOOSER = 14'h01fc;
+
+  // Counter j is walked in bank j % 4, so that every counter position of the
+  // update logic takes every step. Each bank also has one counter that is
+  // never stepped in the row of its walked counters.
+  bit [47:0] walk_pc [32];
+  bit [1:0]  walk_state [32];
+  bit [47:0] still_pc [4];
+  bit [1:0]  still_state [4];
+  bit [47:0] walk_global [4];
+  bit [47:0] walk_local [4];
+  bit        local_slots [int];
+
+  // Chooser index pc[15:2] is {counter, row, bank}
+  function automatic bit [47:0] chooser_pc(int bank, int counter, int tag);
+    return {14'h0, 12'(tag), 6'h0, 5'(counter), 7'(16 + 29 * bank), 2'(bank), 2'b00};
+  endfunction
+
+  function automatic bit [1:0] counter_now(bit [47:0] pc);
+    bit [13:0] index = model.predict(pc).meta.chooser_index;
+    return model.current(CHOOSER, index[8:0])[2 * index[13:9] +: 2];
+  endfunction
+
+  task automatic plant_hits(bit [47:0] pc, bit [47:0] global_target, bit [47:0] local_target);
+    response_t seen = model.predict(pc);
+    meta_t     plant = seen.meta;
+    plant.gtc_hit = 1'b0;
+    plant.ltc_hit = 1'b0;
+    plant.ckpt = model.alloc;
+    plant.ckpt_taken = 1'b0;
+    plant.ltc_index = SCRATCH_LTC;
+    retire(TRAINER_PC, global_target, plant);
+    plant.ltc_index = seen.meta.ltc_index;
+    plant.gtc_index = SCRATCH_GTC;
+    retire(TRAINER_PC, local_target, plant);
+  endtask
+
+  // A lookup of pc that both caches answer, then a redirect to its own
+  // checkpoint to put the history back
+  task automatic check_provider(bit [47:0] pc, bit expected, string step);
+    response_t r;
+    lookup_wait(pc, r);
+    if (!r.hit || !r.meta.gtc_hit || !r.meta.ltc_hit) fail($sformatf("bench: pc %h does not hit both caches", pc));
+    if (r.provider != expected) fail($sformatf("pc %h: provider %b after %s, expected %b", pc, r.provider, step, expected));
+    next_redirect = 1'b1;
+    next_redirect_ckpt = r.ckpt;
+    tick();
+  endtask
+
+  task automatic walk_step(int counter, bit toward_local);
+    int    bank = counter % 4;
+    meta_t meta = '0;
+    meta.gtc_index = SCRATCH_GTC;
+    meta.ltc_index = SCRATCH_LTC;
+    meta.chooser_index = model.predict(walk_pc[counter]).meta.chooser_index;
+    meta.gtc_hit = 1'b1;
+    meta.ltc_hit = 1'b1;
+    meta.gtc_target_hash = target_hash(walk_global[bank]);
+    meta.ltc_target_hash = target_hash(walk_local[bank]);
+    meta.ckpt = model.alloc;
+    if (toward_local) local_slots[int'(records_enqueued % model.queue_depth)] = 1'b1;
+    retire(TRAINER_PC, toward_local ? walk_local[bank] : walk_global[bank], meta);
+    drain();
+    quiet();
+    walk_state[counter] = itp_model_pkg::chooser_step(walk_state[counter], toward_local);
+    check_provider(walk_pc[counter], walk_state[counter][1],
+                   $sformatf("a step toward %s of counter %0d", toward_local ? "local" : "global", counter));
+  endtask
+
+  // A record that steps nothing, to move the queue slot on
+  task automatic filler_record();
+    meta_t meta = '0;
+    meta.gtc_index = SCRATCH_GTC;
+    meta.ltc_index = SCRATCH_LTC;
+    meta.chooser_index = SCRATCH_CHOOSER;
+    meta.ckpt = model.alloc;
+    retire(TRAINER_PC, walk_global[0], meta);
+    drain();
+  endtask
+
+  // Six lookups accepted back to back all hash with the same history. The
+  // walked pc alternates with another row of its bank and with the still
+  // counter of its row, and each must keep its own provider.
+  task automatic chooser_stream(int bank);
+    bit [47:0] walked = walk_pc[bank];
+    bit [47:0] other_row = walked ^ 48'h10;
+    bit [47:0] pcs [6] = '{walked, other_row, walked, still_pc[bank], walked, other_row};
+    int        first = model.next_sequence;
+    response_t r;
+
+    foreach (pcs[i]) begin
+      present(pcs[i]);
+      tick();
+    end
+    ticks(6);
+    foreach (pcs[i]) begin
+      if (!responses.exists(first + i)) fail("bench: stream lookup has no response");
+      r = responses[first + i];
+      if (pcs[i] == walked && (!r.hit || r.provider != walk_state[bank][1]))
+        fail($sformatf("stream lookup %0d of pc %h in chooser bank %0d: hit %b provider %b, expected provider %b",
+                       i, pcs[i], bank, r.hit, r.provider, walk_state[bank][1]));
+      if (pcs[i] == still_pc[bank] && (!r.hit || r.provider != still_state[bank][1]))
+        fail($sformatf("stream lookup %0d of pc %h in chooser bank %0d: hit %b provider %b, expected provider %b",
+                       i, pcs[i], bank, r.hit, r.provider, still_state[bank][1]));
+    end
+    next_redirect = 1'b1;
+    next_redirect_ckpt = responses[first].ckpt;
+    tick();
+    quiet();
+  endtask
+
+  task automatic chooser_walks();
+    // Three steps toward local, four toward global and two back to weakly
+    // local, which visit every state and saturate at both ends
+    bit walk [9] = '{1, 1, 1, 0, 0, 0, 0, 1, 1};
+
+    free_checkpoints();
+    quiet();
+    cfg_write(10'h001, 32'h3);
+    local_slots.delete();
+
+    // Both caches hit with different targets for every pc
+    for (int bank = 0; bank < 4; bank++) begin
+      walk_global[bank] = 48'h0000_0111_1100 + 48'(bank) * 48'h0000_0000_0404;
+      walk_local[bank] = 48'h0000_0222_2200 + 48'(bank) * 48'h0000_0000_0808;
+      if (target_hash(walk_global[bank]) == target_hash(walk_local[bank])) fail("bench: walk targets share a hash");
+      still_pc[bank] = chooser_pc(bank, (bank + 1) % 4, 12'h320 + bank);
+      plant_hits(still_pc[bank], walk_global[bank], walk_local[bank]);
+    end
+    for (int counter = 0; counter < 32; counter++) begin
+      walk_pc[counter] = chooser_pc(counter % 4, counter, 12'h300 + counter);
+      plant_hits(walk_pc[counter], walk_global[counter % 4], walk_local[counter % 4]);
+    end
+    drain();
+    quiet();
+    for (int counter = 0; counter < 32; counter++) begin
+      response_t planted = model.predict(walk_pc[counter]);
+      if (!planted.meta.gtc_hit || !planted.meta.ltc_hit) fail($sformatf("bench: walked pc %h does not hit both caches", walk_pc[counter]));
+      walk_state[counter] = counter_now(walk_pc[counter]);
+    end
+    for (int bank = 0; bank < 4; bank++) still_state[bank] = counter_now(still_pc[bank]);
+
+    // Walk every counter, checking the provider after each step
+    for (int counter = 0; counter < 32; counter++) begin
+      check_provider(walk_pc[counter], walk_state[counter][1], "planting");
+      foreach (walk[i]) walk_step(counter, walk[i]);
+    end
+    for (int counter = 0; counter < 32; counter++) check_provider(walk_pc[counter], walk_state[counter][1], "the walks");
+    for (int bank = 0; bank < 4; bank++) check_provider(still_pc[bank], still_state[bank][1], "the walks");
+
+    // The queue stores each record in a slot of its own, so a step toward
+    // local is taken through every slot. Counter 0 rests weakly local, where
+    // such a step shows at once.
+    for (int guard = 0; local_slots.num() < model.queue_depth; guard++) begin
+      if (guard > 4 * model.queue_depth) fail("bench: steps toward local never reached every queue slot");
+      if (local_slots.exists(int'(records_enqueued % model.queue_depth))) begin
+        filler_record();
+      end else begin
+        walk_step(0, 1'b1);
+        walk_step(0, 1'b0);
+      end
+    end
+
+    // Lookup streams after writes of the scratch row, so that no buffered
+    // write holds a walked row
+    repeat (4) filler_record();
+    quiet();
+    for (int bank = 0; bank < 4; bank++) chooser_stream(bank);
+    for (int counter = 0; counter < 32; counter++) check_provider(walk_pc[counter], walk_state[counter][1], "the lookup streams");
+    for (int bank = 0; bank < 4; bank++) check_provider(still_pc[bank], still_state[bank][1], "the lookup streams");
+    free_checkpoints();
+    quiet();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1492,6 +1795,33 @@ module itp_tb;
     ticks(8);
     quiet();
     check_counters();
+
+    // Test mode, entered under reset: the port runs from clk with cfg_clk
+    // held high
+    clk_reset_assert();
+    ticks(4);
+    test_mode = 1'b1;
+    cfg_clock_stopped = 1'b1;
+    ticks(RESET_CYCLES);
+    clk_reset_release();
+    wait_ready();
+    check_register(10'h000);
+    cfg_write(10'h001, 32'h5);
+    check_register(10'h001);
+    check_register(10'h003);
+
+    // Back to function, where the reset restores CONTROL
+    clk_reset_assert();
+    ticks(4);
+    test_mode = 1'b0;
+    cfg_clock_stopped = 1'b0;
+    ticks(RESET_CYCLES);
+    clk_reset_release();
+    wait_ready();
+    check_register(10'h001);
+    train(PC_A, TARGET_A, 3);
+    quiet();
+    check_counters();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1520,13 +1850,13 @@ module itp_tb;
     wait_ready();
   endtask
 
-  task automatic run_bist(int faulty_macro, int faulty_row, output longint measured);
+  task automatic run_bist(bit [15:0] failing, int rows [16], output longint measured);
     bit [31:0] data;
     longint    start;
     int        guard = 0;
 
     check_register(10'h005);
-    model.expect_bist_fault(faulty_macro, faulty_row);
+    model.expect_bist_faults(failing, rows);
     cfg_start(1'b1, 10'h004, 32'h1);
     while (cfg_step == 0 && !cfg_done) tick();
     start = cfg_start_cycle;
@@ -1555,6 +1885,7 @@ module itp_tb;
   task automatic test_mbist();
     longint    measured;
     response_t r;
+    int        no_rows [16] = '{default: 0};
 
     start_up();
     train(PC_A, TARGET_A, 3);
@@ -1562,11 +1893,11 @@ module itp_tb;
     enter_bist_mode();
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("BIST pins set before a start");
     check_register(10'h002);
-    run_bist(-1, 0, measured);
+    run_bist('0, no_rows, measured);
     $display("FIGURE mbist_cycles %0d", measured);
 
     // A second run gives the same result
-    run_bist(-1, 0, measured);
+    run_bist('0, no_rows, measured);
     leave_bist_mode();
     check_register(10'h005);
     check_register(10'h006);
@@ -1578,32 +1909,71 @@ module itp_tb;
   // ----------------------------------------------------------------------------
 
   task automatic test_mbist_fault();
-    longint measured;
-    int     banks [4] = '{2, 1, 3, 0};
-    int     rows [4] = '{77, 200, 5, 127};
-    int     bits [4] = '{63, 12, 31, 40};
+    longint    measured;
+    int        banks [4] = '{2, 1, 3, 0};
+    int        rows [4] = '{77, 200, 5, 127};
+    int        bits [4] = '{63, 12, 31, 40};
+    int        no_rows [16] = '{default: 0};
+    int        all_rows [16] = '{13, 200, 77, 255, 1, 130, 42, 180, 99, 250, 7, 160, 127, 64, 5, 100};
+    bit [31:0] data;
 
     start_up();
     enter_bist_mode();
+
+    // One macro of each table
     for (int t = 0; t < 4; t++) begin
       int number = t * 4 + banks[t];
+      int expected_rows [16] = '{default: 0};
       if (itp_sram_fault_pkg::instances[number] != 1)
         fail($sformatf("stuck bit named macro %0d, which %0d SRAM models matched", number, itp_sram_fault_pkg::instances[number]));
-      itp_sram_fault_pkg::stuck_macro = number;
-      itp_sram_fault_pkg::stuck_row = rows[t];
-      itp_sram_fault_pkg::stuck_bit = bits[t];
-      itp_sram_fault_pkg::stuck_value = t % 2;
-      itp_sram_fault_pkg::stuck_accesses = 0;
-      itp_sram_fault_pkg::stuck_armed = 1'b1;
-      run_bist(number, rows[t], measured);
-      if (itp_sram_fault_pkg::stuck_accesses == 0) fail($sformatf("stuck bit in macro %0d was never accessed", number));
-      itp_sram_fault_pkg::stuck_armed = 1'b0;
+      itp_sram_fault_pkg::clear_stuck();
+      arm_stuck(number, rows[t], bits[t], t % 2);
+      expected_rows[number] = rows[t];
+      run_bist(16'(1) << number, expected_rows, measured);
+      if (itp_sram_fault_pkg::stuck_accesses[number] == 0) fail($sformatf("stuck bit in macro %0d was never accessed", number));
     end
+    itp_sram_fault_pkg::clear_stuck();
 
     // Clean run clears the results
-    run_bist(-1, 0, measured);
+    run_bist('0, no_rows, measured);
+
+    // Every macro at once, each with its own row, bit and value. The chooser
+    // macros take rows under 128.
+    for (int n = 0; n < 16; n++) begin
+      int width = n >= 8 && n < 12 ? 32 : 64;
+      if (itp_sram_fault_pkg::instances[n] != 1)
+        fail($sformatf("macro %0d matched %0d SRAM models", n, itp_sram_fault_pkg::instances[n]));
+      arm_stuck(n, all_rows[n], (n * 7 + 3) % width, n % 2);
+    end
+    run_bist(16'hffff, all_rows, measured);
+    for (int n = 0; n < 16; n++) begin
+      if (itp_sram_fault_pkg::stuck_accesses[n] == 0) fail($sformatf("stuck bit in macro %0d was never accessed", n));
+    end
+
+    // A reset clears every result, then a clean run passes
+    clk_reset_assert();
+    ticks(RESET_CYCLES);
+    clk_reset_release();
+    ticks(8);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail($sformatf("mbist_done %b mbist_fail %b after a reset", mbist_done, mbist_fail));
+    check_register(10'h005);
+    check_register(10'h006);
+    for (int n = 0; n < 16; n++) begin
+      read_check(10'h010 + 10'(n), data);
+      if (data != 0) fail($sformatf("BIST_RESULT_%0d reads %h after a reset", n, data));
+    end
+    itp_sram_fault_pkg::clear_stuck();
+    run_bist('0, no_rows, measured);
     leave_bist_mode();
     check_register(10'h005);
+  endtask
+
+  task automatic arm_stuck(int number, int row, int bit_number, bit value);
+    itp_sram_fault_pkg::stuck_row[number] = row;
+    itp_sram_fault_pkg::stuck_bit[number] = bit_number;
+    itp_sram_fault_pkg::stuck_value[number] = value;
+    itp_sram_fault_pkg::stuck_accesses[number] = 0;
+    itp_sram_fault_pkg::stuck_armed[number] = 1'b1;
   endtask
 
   // ----------------------------------------------------------------------------

@@ -63,19 +63,26 @@ package itp_sram_fault_pkg;
   // Stuck bit
   // ----------------------------------------------------------------------------
 
-  bit stuck_armed = 1'b0;
-  int stuck_macro = -1;
-  int stuck_row = 0;
-  int stuck_bit = 0;
-  bit stuck_value = 1'b0;
-  int stuck_accesses = 0;
+  // Each macro has its own stuck cell, so that one BIST run can fail all 16.
+  bit stuck_armed    [16] = '{default: 1'b0};
+  int stuck_row      [16] = '{default: 0};
+  int stuck_bit      [16] = '{default: 0};
+  bit stuck_value    [16] = '{default: 1'b0};
+  int stuck_accesses [16] = '{default: 0};
 
   function automatic logic [63:0] apply_stuck(int number, int row, logic [63:0] word);
-    if (stuck_armed && number == stuck_macro && row == stuck_row) begin
-      word[stuck_bit] = stuck_value;
-      stuck_accesses++;
+    if (number >= 0 && number < 16 && stuck_armed[number] && row == stuck_row[number]) begin
+      word[stuck_bit[number]] = stuck_value[number];
+      stuck_accesses[number]++;
     end
     return word;
+  endfunction
+
+  function automatic void clear_stuck();
+    foreach (stuck_armed[n]) begin
+      stuck_armed[n] = 1'b0;
+      stuck_accesses[n] = 0;
+    end
   endfunction
 
   // ----------------------------------------------------------------------------
