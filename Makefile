@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan place floorplan-check sim model equivalence early ci signoff clean FORCE
 
-all: synth
+all: synth place-reports route-reports gds route-picture
 
 # ------------------------------------------------------------------------------
 # Tool rules
@@ -30,6 +30,8 @@ include tools/pnr.mk
 include tools/sim.mk
 include checks/checks.mk
 include tools/checks_sim.mk
+include flow/flow.mk
+include flow/route.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -50,9 +52,13 @@ endif
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
-# A whole run rebuilds the layout first and reads the files that [files] names
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def
+# A whole run rebuilds the layout and the GDS first, reads the files that
+# [files] names, then runs the project's own checks on the same layout
+signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-reports route-picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
+	    --out build/signoff-mbist-ir -j $(THREADS)
+	$(MAKE) project-checks
 
 # ------------------------------------------------------------------------------
 # Continuous integration

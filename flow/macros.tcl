@@ -89,20 +89,21 @@ if {$spine_width < 2 * $channel_width} {
 # Columns are centred in height. Bottom edges sit on 2.16 um, a common
 # multiple of the row height and the M4 pitch, so the pins land on tracks.
 set snap 2.16
-set column_height [expr {2 * $gtc_height}]
+set column_height [expr {2 * $gtc_height + $stack_gap}]
 set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}]
 set column_bottom [expr {$snap * round($column_bottom / $snap)}]
 set column_top    [expr {$column_bottom + $column_height}]
-set chooser_bottom [expr {$snap * floor(($column_top - 2 * $chooser_height) / $snap)}]
+set chooser_bottom [expr {$snap * floor(($column_top - 2 * $chooser_height - $stack_gap) / $snap)}]
 
 # Place one column of two banks, the first bank on top
 proc place_column {banks x bottom orientation} {
+  global stack_gap
   lassign [macro_size [lindex $banks 0]] width height
-  set y [expr {$bottom + $height}]
+  set y [expr {$bottom + $height + $stack_gap}]
   foreach inst $banks {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y - $height}]
+    set y [expr {$y - $height - $stack_gap}]
   }
 }
 

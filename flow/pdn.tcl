@@ -42,7 +42,7 @@ if {$m7_offset < 0} {
   set m7_offset [expr {$m7_offset + $m7_group}]
 }
 set m7_offset [expr {$m7_offset + 5 * $m7_group}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -extend_to_boundary \
   -pitch [expr {$m7_strap_groups * $m7_group}] -offset $m7_offset
 
 add_pdn_stripe -grid core -layer M8 -width $m89_width -spacing 2.0 -pitch $m89_pitch -offset 5.0

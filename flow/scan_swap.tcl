@@ -47,6 +47,46 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of every clock gate it infers low. Each one
+# goes to scan_en, so that shift clocks every flop behind a gate, and a tie
+# cell left with nothing to drive is removed.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gates_connected 0
+foreach inst $gates {
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_connected
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach other [$net getITerms] {
+      odb::dbInst_destroy [$other getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -55,6 +95,7 @@ global_connect
 
 set report [open $build_dir/reports/scan_swap.txt w]
 puts $report [format "%-28s %6d" scan_flops $swapped]
+puts $report [format "%-28s %6d" clock_gates_to_scan_en $gates_connected]
 dict for {name count} $kept {
   puts $report [format "%-28s %6d" "unscanned $name" $count]
 }

@@ -75,7 +75,8 @@ set m7_reserved_index  0
 # each SRAM input, some 270 um2, under a third of its rows. Its rows stay
 # near 12 um wide, so each row gets end caps on both sides as its taps.
 set channel_width      14.04
-set back_gap           0.0
+set back_gap           0.108
+set stack_gap          0.096
 set macro_halo         1.08
 set pin_mouth_depth    4.32
 set pin_mouth_density  40

@@ -20,8 +20,8 @@ power_workload = "test=workload"
 # routing and GDS.
 [files]
 synth = "build/synth/itp.v"
-def   = "build/pnr-route/check/final.def"
-gds   = "build/pnr-route/check/final.gds"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
 
 # ------------------------------------------------------------------------------
 # Timing modes
