@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/itp.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place floorplan-check sim model equivalence early ci signoff clean FORCE
+.PHONY: all synth floorplan place floorplan-check sim model equivalence early ci ci-function ci-layout signoff clean FORCE
 
 all: synth place-reports route-reports gds route-picture
 
@@ -64,12 +64,17 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j $(THREADS)
-	$(MAKE) place
+# The function checks and the layout run side by side (make -j2 ci)
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
+
+ci-layout:
+	$(MAKE) place-reports
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(MAKE) project-checks project-checks-fail
 
 clean:
 	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/signoff build/signoff-ci build/signoff-early
