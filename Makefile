@@ -58,7 +58,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
 	    --out build/signoff-mbist-ir -j $(THREADS)
-	$(MAKE) project-checks
+	$(MAKE) routed-checks routed-checks-fail
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -21,17 +21,23 @@ SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
 RESET_X_DIR    ?= $(CHECKS_DIR)/reset_x
 RESET_X_RTL    ?= $(RTL_FILES)
 
-.PHONY: project-checks project-checks-fail \
-        floorplan-check floorplan-check-fail \
+.PHONY: project-checks project-checks-fail routed-checks routed-checks-fail \
+        floorplan-check floorplan-check-fail route-check route-check-fail \
         scan-shift-check scan-shift-check-fail \
         reset-x-check reset-x-check-fail \
         slvt-check slvt-check-fail \
         bist-paths-check bist-paths-check-fail
 
+# The placed set runs in CI. The routed set adds the checks of the final
+# layout and runs with the whole sign-off.
 project-checks: floorplan-check scan-shift-check reset-x-check slvt-check bist-paths-check
 
-project-checks-fail: floorplan-check-fail scan-shift-check-fail reset-x-check-fail slvt-check-fail \
-                     bist-paths-check-fail
+project-checks-fail: floorplan-check-fail scan-shift-check-fail reset-x-check-fail \
+                     slvt-check-fail bist-paths-check-fail
+
+routed-checks: project-checks route-check
+
+routed-checks-fail: project-checks-fail route-check-fail
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan structure
@@ -44,14 +50,33 @@ floorplan-check: $(PNR_DIR)/9_detail_place.def
 # A copy of the layout with one lookup pin moved to the south edge. The
 # target passes only when the check fails on it, and for that pin.
 floorplan-check-fail: $(PNR_DIR)/9_detail_place.def
-	mkdir -p $(PNR_DIR)/tests
-	$(PYTHON3) tests/cases/move_pin.py $(PNR_DIR)/9_detail_place.def \
-	  $(PNR_DIR)/tests/moved_pin.def lu_req_valid
+	mkdir -p $(CASES_DIR)
+	$(PYTHON3) tests/cases/move_pin.py $(PNR_DIR)/9_detail_place.def $(CASES_DIR)/moved_pin.def lu_req_valid
 	if $(PYTHON3) checks/floorplan_check.py --floorplan $(PNR_DIR)/1_floorplan.def \
-	    --placed $(PNR_DIR)/tests/moved_pin.def > $(PNR_DIR)/tests/moved_pin.txt; then \
+	    --placed $(CASES_DIR)/moved_pin.def > $(CASES_DIR)/moved_pin.txt; then \
 	  echo "floorplan check passed a moved pin"; exit 1; \
 	fi
-	grep "FAIL pin sides.*lu_req_valid" $(PNR_DIR)/tests/moved_pin.txt
+	grep "FAIL pin sides.*lu_req_valid" $(CASES_DIR)/moved_pin.txt
+
+# The same targets on the routed layout, read shape by shape. Utilization is
+# given without fill, and the fill is held to the rows.
+route-check: $(PNR_DIR)/final.def
+	$(PYTHON3) checks/floorplan_check.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --routed $(PNR_DIR)/final.def
+
+# The first vertical M7 wire of a signal net is moved onto the nearest
+# reserved track. The check must fail and name that wire and track.
+route-check-fail: $(PNR_DIR)/final.def
+	mkdir -p $(CASES_DIR)
+	$(PYTHON3) tests/cases/move_m7_wire.py $(PNR_DIR)/final.def $(CASES_DIR)/moved_m7_wire.def \
+	  flow/settings.tcl > $(CASES_DIR)/moved_m7_wire.expected
+	if $(PYTHON3) checks/floorplan_check.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	    --routed $(CASES_DIR)/moved_m7_wire.def > $(CASES_DIR)/moved_m7_wire.txt; then \
+	  echo "route check passed an M7 wire on a reserved track"; exit 1; \
+	fi
+	grep "^FAIL M7 shapes off reserved tracks" $(CASES_DIR)/moved_m7_wire.txt \
+	  | grep -F -f $(CASES_DIR)/moved_m7_wire.expected
+	rm -f $(CASES_DIR)/moved_m7_wire.def
 
 # ----------------------------------------------------------------------------
 # Scan shift

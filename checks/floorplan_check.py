@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # floorplan_check.py
-# Floorplan, pin, scan and M7 targets of a placed itp
+# Floorplan, scan and M7 targets of the itp layout
 # ============================================================================
 
 import argparse
+import collections
 import glob
 import math
 import os
@@ -25,7 +26,23 @@ UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT_TOLERANCE = 0.01
 CENTRE_TOLERANCE = 0.02
 UPRIGHT = ("N", "FN")
-LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+RESERVED_LAYER = "M7"
+FILL_MASTERS = ("FILLER*",)
+SCAN_FLOP = "SDFH"
+SCAN_BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+WIRE_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+# x' = a x + b y, y' = c x + d y
+ORIENTS = {
+    "N": (1, 0, 0, 1), "R0": (1, 0, 0, 1),
+    "W": (0, -1, 1, 0), "R90": (0, -1, 1, 0),
+    "S": (-1, 0, 0, -1), "R180": (-1, 0, 0, -1),
+    "E": (0, 1, -1, 0), "R270": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1), "MY": (-1, 0, 0, 1),
+    "FS": (1, 0, 0, -1), "MX": (1, 0, 0, -1),
+    "FW": (0, 1, 1, 0), "MXR90": (0, 1, 1, 0),
+    "FE": (0, -1, -1, 0), "MYR90": (0, -1, -1, 0),
+}
 
 
 class Unreadable(Exception):
@@ -33,7 +50,7 @@ class Unreadable(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Settings and LEF
+# Settings
 # ----------------------------------------------------------------------------
 
 def read_settings(path):
@@ -60,20 +77,173 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(lef_dir):
-    sizes = {}
-    files = glob.glob(os.path.join(lef_dir, "*.lef"))
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+class Library:
+    def __init__(self):
+        self.order = []
+        self.kinds = {}
+        self.widths = {}
+        self.extensions = {}
+        self.sites = {}
+        self.sizes = {}
+        self.vias = {}
+        self.rules = collections.defaultdict(dict)
+        self.geometry = collections.defaultdict(list)
+
+
+LEF_TOKEN = re.compile(r'"[^"]*"|#[^\n]*|\n|;|[^\s;"#]+')
+LEF_BLOCKS = ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "MACRO", "PIN", "PORT", "OBS",
+              "SITE", "UNITS", "PROPERTYDEFINITIONS", "END")
+
+
+def lef_statements(text):
+    # A block header stands alone on its line without a semicolon. Quoted
+    # property values may hold semicolons and comment signs.
+    statement = []
+    line = []
+    for match in LEF_TOKEN.finditer(text + "\n"):
+        token = match.group()
+        if token.startswith("#"):
+            continue
+        if token != "\n":
+            line.append(token)
+            continue
+        if not statement and line and line[0] in LEF_BLOCKS and ";" not in line:
+            yield line, True
+        else:
+            for word in line:
+                if word != ";":
+                    statement.append(word)
+                elif statement:
+                    yield statement, False
+                    statement = []
+        line = []
+
+
+def lef_rect(words):
+    if words[0] == "MASK":
+        words = words[2:]
+    values = [float(word) for word in words]
+    if len(values) != 4:
+        raise Unreadable(f"LEF rectangle {' '.join(words)}")
+    return (min(values[0], values[2]), min(values[1], values[3]),
+            max(values[0], values[2]), max(values[1], values[3]))
+
+
+def lef_polygon(words):
+    if words[0] == "MASK":
+        words = words[2:]
+    values = [float(word) for word in words]
+    xs, ys = values[0::2], values[1::2]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_lef(lef_dir):
+    files = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
     if not files:
         raise Unreadable(f"no LEF files in {lef_dir}")
+    library = Library()
     for path in files:
+        stack = []
         macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+        layer = None
+        for words, block in lef_statements(open(path).read()):
+            head = words[0]
+            context = stack[-1] if stack else (None, None)
+            if block:
+                if head == "END":
+                    if stack:
+                        if stack.pop()[0] == "MACRO":
+                            macro = None
+                    continue
+                name = words[1] if len(words) > 1 else None
+                if head == "LAYER" and not stack:
+                    library.order.append(name)
+                elif head == "VIA" and not stack:
+                    library.vias[name] = {"shapes": [], "rule": {}}
+                elif head == "MACRO" and not stack:
+                    macro = name
+                    library.geometry.pop(macro, None)
+                elif head == "LAYER" and context[0] == "NONDEFAULTRULE":
+                    head = "RULE LAYER"
+                    name = (context[1], name)
+                stack.append((head, name))
+                layer = None
+                continue
+
+            kind, name = context
+            if kind == "LAYER":
+                if head == "TYPE":
+                    library.kinds[name] = words[1]
+                elif head == "WIDTH" and len(words) == 2:
+                    library.widths[name] = float(words[1])
+                elif head == "WIREEXTENSION":
+                    library.extensions[name] = float(words[1])
+            elif kind == "RULE LAYER":
+                rule, rule_layer = name
+                width, extension = library.rules[rule].get(rule_layer, (None, None))
+                if head == "WIDTH":
+                    width = float(words[1])
+                elif head == "WIREEXTENSION":
+                    extension = float(words[1])
+                library.rules[rule][rule_layer] = (width, extension)
+            elif kind == "VIA":
+                via = library.vias[name]
+                if head == "LAYER":
+                    layer = words[1]
+                elif head == "RECT":
+                    via["shapes"].append((layer, lef_rect(words[1:])))
+                elif head == "POLYGON":
+                    via["shapes"].append((layer, lef_polygon(words[1:])))
+                elif head not in ("RESISTANCE", "PROPERTY"):
+                    via["rule"][head] = words[1:]
+            elif kind == "SITE" and head == "SIZE":
+                library.sites[name] = (float(words[1]), float(words[3]))
+            elif macro is not None:
+                if head == "SIZE" and kind == "MACRO":
+                    library.sizes[macro] = (float(words[1]), float(words[3]))
+                elif head == "LAYER":
+                    layer = words[1]
+                elif head == "RECT" and "ITERATE" not in words:
+                    library.geometry[macro].append((layer, lef_rect(words[1:])))
+                elif head == "POLYGON" and "ITERATE" not in words:
+                    library.geometry[macro].append((layer, lef_polygon(words[1:])))
+                elif head in ("RECT", "POLYGON", "VIA"):
+                    raise Unreadable(f"{path}: {macro} has a {head} {' '.join(words[1:3])} that is not read")
+    if RESERVED_LAYER not in library.order:
+        raise Unreadable(f"no {RESERVED_LAYER} layer in the LEF files of {lef_dir}")
+    return library
+
+
+def rule_via(rule, scale):
+    # Cut array centred on the origin, each metal grown by its enclosure and
+    # moved by its offset, all moved by ORIGIN
+    def numbers(key, count, default=None):
+        if key not in rule:
+            if default is None:
+                raise Unreadable(f"via rule without {key}")
+            return default
+        return [scale(float(value)) for value in rule[key][:count]]
+
+    bottom, cut, top = rule["LAYERS"][:3]
+    cut_x, cut_y = numbers("CUTSIZE", 2)
+    space_x, space_y = numbers("CUTSPACING", 2)
+    rows, columns = (int(value) for value in rule.get("ROWCOL", ["1", "1"])[:2])
+    enclosure = numbers("ENCLOSURE", 4)
+    offset = numbers("OFFSET", 4, [0, 0, 0, 0])
+    origin = numbers("ORIGIN", 2, [0, 0])
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    x, y = origin
+    shapes = [(cut, (x - half_x, y - half_y, x + half_x, y + half_y))]
+    for layer, grow_x, grow_y, move_x, move_y in ((bottom, enclosure[0], enclosure[1], offset[0], offset[1]),
+                                                  (top, enclosure[2], enclosure[3], offset[2], offset[3])):
+        shapes.append((layer, (x + move_x - half_x - grow_x, y + move_y - half_y - grow_y,
+                               x + move_x + half_x + grow_x, y + move_y + half_y + grow_y)))
+    return shapes
 
 
 # ----------------------------------------------------------------------------
@@ -81,18 +251,66 @@ def read_lef_sizes(lef_dir):
 # ----------------------------------------------------------------------------
 
 class Design:
-    def __init__(self):
+    def __init__(self, library):
+        self.library = library
+        self.kept = set(library.order[library.order.index(RESERVED_LAYER):])
         self.dbu = None
         self.die = None
         self.rows = []
         self.tracks = []
-        self.vias = {}
         self.components = {}
         self.pins = {}
-        self.special = []
-        self.wires = []
         self.nets = {}
         self.comp_pins = {}
+        self.def_vias = {}
+        self.via_cache = {}
+        self.rules = {}
+        self.wire_sizes = {}
+        self.counts = collections.Counter()
+        self.shapes = []
+
+    def add(self, group, layer, rect, owner, what):
+        if layer not in self.library.kinds:
+            raise Unreadable(f"{owner}: layer {layer} is not in the LEF")
+        self.counts[group, layer] += 1
+        if layer in self.kept:
+            self.shapes.append((layer, rect, group, owner, what))
+
+    def scale(self, value):
+        return round(value * self.dbu)
+
+    def wire_size(self, layer, rule):
+        if rule is not None and layer in self.rules.get(rule, {}):
+            return self.rules[rule][layer]
+        if layer not in self.wire_sizes:
+            if layer not in self.library.widths:
+                raise Unreadable(f"no LEF width for routing layer {layer}")
+            width = self.scale(self.library.widths[layer])
+            extension = self.library.extensions.get(layer)
+            self.wire_sizes[layer] = (width, width / 2 if extension is None else self.scale(extension))
+        return self.wire_sizes[layer]
+
+    def via(self, name):
+        if name in self.via_cache:
+            return self.via_cache[name]
+        if name in self.def_vias:
+            shapes = def_via_shapes(self.def_vias[name])
+        elif name in self.library.vias:
+            lef_via = self.library.vias[name]
+            if "VIARULE" in lef_via["rule"]:
+                shapes = rule_via(lef_via["rule"], self.scale)
+            else:
+                shapes = [(layer, tuple(self.scale(value) for value in rect)) for layer, rect in lef_via["shapes"]]
+        else:
+            raise Unreadable(f"via {name} is defined in neither the DEF nor the LEF")
+        if not shapes:
+            raise Unreadable(f"via {name} has no shapes")
+        metals = []
+        for layer, _ in shapes:
+            if self.library.kinds.get(layer) == "ROUTING" and layer not in metals:
+                metals.append(layer)
+        self.via_cache[name] = (shapes, metals)
+        return self.via_cache[name]
 
 
 def statements(body):
@@ -114,35 +332,365 @@ def points(words):
     return result
 
 
-def read_def(path):
+def read_point(words, index, last):
+    # ( x y [extension] ), where * repeats the coordinate of the last point
+    if words[index] != "(":
+        raise Unreadable(f"expected a point at '{' '.join(words[index:index + 4])}'")
+    close = index + 3 if words[index + 3] == ")" else index + 4
+    if words[close] != ")":
+        raise Unreadable(f"point '{' '.join(words[index:close + 1])}'")
+    x, y = words[index + 1], words[index + 2]
+    if "*" in (x, y) and last is None:
+        raise Unreadable("a point repeats a coordinate with no point before it")
+    x = last[0] if x == "*" else int(x)
+    y = last[1] if y == "*" else int(y)
+    extension = int(words[index + 3]) if close == index + 4 else None
+    return (x, y), extension, close + 1
+
+
+def read_points(words, index):
+    result = []
+    last = None
+    while index < len(words) and words[index] == "(":
+        last, _, index = read_point(words, index, last)
+        result.append(last)
+    return result, index
+
+
+def bounding(corners):
+    xs = [x for x, _ in corners]
+    ys = [y for _, y in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def turn(rect, orient, dx=0, dy=0):
+    if orient not in ORIENTS:
+        raise Unreadable(f"orientation {orient}")
+    a, b, c, d = ORIENTS[orient]
+    x1, y1, x2, y2 = rect
+    xs = (a * x1 + b * y1, a * x2 + b * y2)
+    ys = (c * x1 + d * y1, c * x2 + d * y2)
+    return (min(xs) + dx, min(ys) + dy, max(xs) + dx, max(ys) + dy)
+
+
+def skip_mask(words, index):
+    while index < len(words) - 1 and words[index] == "+" and words[index + 1] == "MASK":
+        index += 3
+    return index
+
+
+def def_via_shapes(words):
+    rule = {}
+    shapes = []
+    index = 0
+    while index < len(words):
+        if words[index] != "+":
+            index += 1
+            continue
+        key = words[index + 1]
+        index += 2
+        if key in ("RECT", "POLYGON"):
+            layer = words[index]
+            corners, index = read_points(words, skip_mask(words, index + 1))
+            shapes.append((layer, bounding(corners)))
+        else:
+            end = index
+            while end < len(words) and words[end] != "+":
+                end += 1
+            rule[key] = words[index:end]
+            index = end
+    if rule:
+        shapes += rule_via(rule, round)
+    return shapes
+
+
+def add_segment(design, group, layer, start, start_ext, end, end_ext, width, extension, owner, what):
+    half = width / 2
+    start_ext = extension if start_ext is None else start_ext
+    end_ext = extension if end_ext is None else end_ext
+    if start[0] == end[0]:
+        if start[1] > end[1]:
+            start, end, start_ext, end_ext = end, start, end_ext, start_ext
+        rect = (start[0] - half, start[1] - start_ext, start[0] + half, end[1] + end_ext)
+    elif start[1] == end[1]:
+        if start[0] > end[0]:
+            start, end, start_ext, end_ext = end, start, end_ext, start_ext
+        rect = (start[0] - start_ext, start[1] - half, end[0] + end_ext, start[1] + half)
+    else:
+        raise Unreadable(f"{owner}: {layer} wire from {start} to {end} is not orthogonal")
+    design.add(group, layer, rect, owner, what)
+
+
+def add_via(design, group, name, orient, location, owner):
+    for layer, rect in design.via(name)[0]:
+        design.add(group, layer, turn(rect, orient, *location), owner, f"via {name}")
+
+
+def read_wiring(design, words, index, owner, group, special, rule):
+    # From a ROUTED, FIXED, COVER or NOSHIELD word up to the next net option
+    layer = None
+    width = extension = 0
+    last = None
+    last_ext = None
+    shape = "wire"
+    while index < len(words):
+        word = words[index]
+        if word in WIRE_STARTS or word == "NEW":
+            layer = words[index + 1]
+            index += 2
+            if special:
+                width, extension = int(words[index]), 0
+                index += 1
+                shape = "wire"
+            else:
+                width, extension = design.wire_size(layer, rule)
+            last = None
+        elif word == "+":
+            key = words[index + 1]
+            if not special or key not in ("SHAPE", "MASK", "STYLE"):
+                return index
+            if key == "STYLE":
+                raise Unreadable(f"{owner}: wire styles are not read")
+            if key == "SHAPE":
+                shape = words[index + 2].lower()
+            index += 3
+        elif word == "(":
+            point, point_ext, index = read_point(words, index, last)
+            if last is not None:
+                add_segment(design, group, layer, last, last_ext, point, point_ext, width, extension, owner, shape)
+            last, last_ext = point, point_ext
+        elif word == "MASK":
+            index += 2
+        elif word == "TAPER":
+            width, extension = design.wire_size(layer, None)
+            index += 1
+        elif word == "TAPERRULE":
+            width, extension = design.wire_size(layer, words[index + 1])
+            index += 2
+        elif word == "STYLE":
+            raise Unreadable(f"{owner}: wire styles are not read")
+        elif last is None:
+            raise Unreadable(f"{owner}: '{word}' before the first point of a wire")
+        elif word == "RECT":
+            offsets = [int(value) for value in words[index + 2:index + 6]]
+            if words[index + 1] != "(" or words[index + 6] != ")":
+                raise Unreadable(f"{owner}: patch '{' '.join(words[index:index + 7])}'")
+            rect = (last[0] + min(offsets[0], offsets[2]), last[1] + min(offsets[1], offsets[3]),
+                    last[0] + max(offsets[0], offsets[2]), last[1] + max(offsets[1], offsets[3]))
+            design.add(group, layer, rect, owner, "patch")
+            index += 7
+        elif word == "VIRTUAL":
+            last, _, index = read_point(words, index + 1, last)
+            last_ext = None
+        else:
+            index += 1
+            orient = "N"
+            if index < len(words) and words[index] in ORIENTS:
+                orient = words[index]
+                index += 1
+            columns = rows = 1
+            step_x = step_y = 0
+            if index < len(words) and words[index] == "DO":
+                columns, rows = int(words[index + 1]), int(words[index + 3])
+                step_x, step_y = int(words[index + 5]), int(words[index + 6])
+                index += 7
+            for column in range(columns):
+                for row in range(rows):
+                    location = (last[0] + column * step_x, last[1] + row * step_y)
+                    add_via(design, group, word, orient, location, owner)
+            metals = design.via(word)[1]
+            if layer in metals and len(metals) == 2:
+                layer = metals[1] if layer == metals[0] else metals[0]
+                if not special:
+                    width, extension = design.wire_size(layer, rule)
+    return index
+
+
+def read_net(design, words, special):
+    name = words[1]
+    index = 2
+    connections = []
+    while index < len(words) and words[index] == "(":
+        close = words.index(")", index)
+        connections.append((words[index + 1], words[index + 2]))
+        index = close + 1
+    if not special:
+        design.nets[name] = connections
+        for component, pin_name in connections:
+            if component != "PIN":
+                design.comp_pins[(component, pin_name)] = name
+    group = "special" if special else "signal"
+    rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
+    if rule is not None and rule not in design.rules and rule not in design.library.rules:
+        raise Unreadable(f"net {name}: rule {rule} is defined in neither the DEF nor the LEF")
+    if rule is not None and rule not in design.rules:
+        design.rules[rule] = {layer: (design.scale(width), design.scale(width) / 2 if extension is None
+                                      else design.scale(extension))
+                              for layer, (width, extension) in design.library.rules[rule].items()
+                              if width is not None}
+
+    while index < len(words):
+        if words[index] != "+":
+            raise Unreadable(f"net {name}: '{words[index]}' where an option was expected")
+        key = words[index + 1]
+        if key in WIRE_STARTS:
+            index = read_wiring(design, words, index + 1, name, group, special, rule)
+        elif special and key in ("RECT", "POLYGON"):
+            layer = words[index + 2]
+            corners, index = read_points(words, skip_mask(words, index + 3))
+            design.add(group, layer, bounding(corners), name, key.lower())
+        elif special and key == "VIA":
+            via = words[index + 2]
+            index = skip_mask(words, index + 3)
+            orient = words[index]
+            locations, index = read_points(words, index + 1)
+            for location in locations:
+                add_via(design, group, via, orient, location, name)
+        elif key in ("SUBNET", "SHIELD", "VPIN"):
+            raise Unreadable(f"net {name}: + {key} is not read")
+        else:
+            end = index + 2
+            while end < len(words) and words[end] != "+":
+                end += 1
+            if "(" in words[index + 2:end]:
+                raise Unreadable(f"net {name}: + {key} with points is not read")
+            index = end
+
+
+def read_pin(design, words):
+    pin = {"name": words[1], "net": None, "layer": None, "box": None, "location": None,
+           "supply": False, "shapes": []}
+    port = []
+    index = 2
+    while index < len(words):
+        if words[index] != "+":
+            index += 1
+            continue
+        key = words[index + 1]
+        index += 2
+        if key == "NET":
+            pin["net"] = words[index]
+        elif key == "USE":
+            pin["supply"] = words[index] in ("POWER", "GROUND")
+        elif key == "PORT":
+            port = []
+        elif key in ("LAYER", "POLYGON"):
+            layer = words[index]
+            index += 1
+            while words[index] != "(":
+                index += 2
+            corners, index = read_points(words, index)
+            rect = bounding(corners)
+            port.append((layer, rect))
+            if pin["layer"] is None:
+                pin["layer"] = layer
+                pin["box"] = list(rect)
+        elif key == "VIA":
+            via = words[index]
+            index += 1
+            while words[index] != "(":
+                index += 2
+            (location,), index = read_points(words, index)
+            port += [(layer, turn(rect, "N", *location)) for layer, rect in design.via(via)[0]]
+        elif key in ("PLACED", "FIXED", "COVER"):
+            location, _, index = read_point(words, index, None)
+            orient = words[index]
+            if pin["location"] is None:
+                pin["location"] = location
+            pin["shapes"] += [(layer, turn(rect, orient, *location)) for layer, rect in port]
+            port = []
+    for layer, rect in pin["shapes"]:
+        design.add("supply pin" if pin["supply"] else "pin", layer, rect, f"pin {pin['name']}", "shape")
+    design.pins[pin["name"]] = pin
+
+
+def read_rule(design, words):
+    rule = {}
+    index = 2
+    while index < len(words):
+        if words[index] == "+" and words[index + 1] == "LAYER":
+            layer = words[index + 2]
+            options = {}
+            index += 3
+            while index < len(words) and words[index] != "+":
+                options[words[index]] = words[index + 1]
+                index += 2
+            width = int(options["WIDTH"])
+            rule[layer] = (width, int(options["WIREEXT"]) if "WIREEXT" in options else width / 2)
+        else:
+            index += 1
+    design.rules[words[1]] = rule
+
+
+def read_fill(design, words):
+    if words[1] == "LAYER":
+        layer = words[2]
+        index = 3
+        while index < len(words):
+            if words[index] in ("RECT", "POLYGON"):
+                corners, index = read_points(words, index + 1)
+                design.add("fill", layer, bounding(corners), "fill", "fill")
+            else:
+                index += 1
+    elif words[1] == "VIA":
+        index = 3
+        while index < len(words) and words[index] != "(":
+            index += 1
+        locations, _ = read_points(words, index)
+        for location in locations:
+            add_via(design, "fill", words[2], "N", location, "fill")
+
+
+def add_cell_shapes(design):
+    library = design.library
+    for name, (master, location, orient) in design.components.items():
+        shapes = [(layer, rect) for layer, rect in library.geometry.get(master, []) if layer in design.kept]
+        if not shapes or location is None:
+            continue
+        width, height = (design.scale(value) for value in library.sizes[master])
+        outline = turn((0, 0, width, height), orient)
+        dx, dy = location[0] - outline[0], location[1] - outline[1]
+        for layer, rect in shapes:
+            design.add("cell", layer, turn(tuple(design.scale(value) for value in rect), orient, dx, dy),
+                       name, master)
+
+
+def read_def(path, library):
     try:
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"DEF: {error}")
-    design = Design()
+    design = Design(library)
     sections = {}
-    for name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
-        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
-        sections[name] = match.group(1) if match else ""
+    declared = {}
+    for name in ("NONDEFAULTRULES", "VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "FILLS"):
+        match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END {name}", text, re.S | re.M)
+        if not match and re.search(rf"^{name}\s", text, re.M):
+            raise Unreadable(f"DEF {path}: {name} has no END {name}")
+        sections[name] = match.group(2) if match else ""
+        declared[name] = int(match.group(1)) if match else 0
     header = text.split("\nCOMPONENTS", 1)[0]
     for words in statements(header):
         if words[0] == "UNITS":
             design.dbu = int(words[3])
         elif words[0] == "DIEAREA":
-            corners = [(int(x), int(y)) for x, y in points(words)]
-            xs = [x for x, _ in corners]
-            ys = [y for _, y in corners]
-            design.die = (min(xs), min(ys), max(xs), max(ys))
+            design.die = bounding([(int(x), int(y)) for x, y in points(words)])
         elif words[0] == "ROW":
             design.rows.append(words)
         elif words[0] == "TRACKS":
             design.tracks.append(words)
     if design.dbu is None or design.die is None or not design.rows:
         raise Unreadable(f"DEF {path}: no units, die area or rows")
+    if "STYLES" in header.split():
+        raise Unreadable(f"DEF {path}: wire styles are not read")
+
+    for words in statements(sections["NONDEFAULTRULES"]):
+        if words[0] == "-":
+            read_rule(design, words)
 
     for words in statements(sections["VIAS"]):
         if words[0] == "-":
-            design.vias[words[1]] = words[2:]
+            design.def_vias[words[1]] = words[2:]
 
     for words in statements(sections["COMPONENTS"]):
         if words[0] != "-":
@@ -155,67 +703,34 @@ def read_def(path):
                 location = (int(words[index + 2]), int(words[index + 3]))
                 orient = words[index + 5]
         design.components[name] = (master, location, orient)
+    add_cell_shapes(design)
 
     for words in statements(sections["PINS"]):
-        if words[0] != "-":
-            continue
-        pin = {"name": words[1], "layer": None, "box": None, "location": None, "net": None}
-        for index, word in enumerate(words):
-            if word == "NET":
-                pin["net"] = words[index + 1]
-            elif word == "LAYER":
-                pin["layer"] = words[index + 1]
-                corners = points(words[index + 2:index + 10])
-                pin["box"] = [int(value) for corner in corners[:2] for value in corner]
-            elif word in ("PLACED", "FIXED"):
-                pin["location"] = (int(words[index + 2]), int(words[index + 3]))
-        design.pins[pin["name"]] = pin
+        if words[0] == "-":
+            read_pin(design, words)
 
-    for target, body in ((design.special, sections["SPECIALNETS"]), (design.wires, sections["NETS"])):
-        for words in statements(body):
-            if words[0] != "-":
-                continue
-            if body is sections["NETS"]:
-                net = words[1]
-                connections = []
-                index = 2
-                while index < len(words) and words[index] == "(":
-                    connections.append((words[index + 1], words[index + 2]))
-                    index += 4
-                design.nets[net] = connections
-                for component, pin_name in connections:
-                    if component != "PIN":
-                        design.comp_pins[(component, pin_name)] = net
-            read_routes(words, target, body is sections["SPECIALNETS"])
+    special_nets = 0
+    for words in statements(sections["SPECIALNETS"]):
+        if words[0] == "-":
+            read_net(design, words, True)
+            special_nets += 1
+
+    for words in statements(sections["NETS"]):
+        if words[0] == "-" and words[1] != "MUSTJOIN":
+            read_net(design, words, False)
+
+    fills = 0
+    for words in statements(sections["FILLS"]):
+        if words[0] == "-":
+            read_fill(design, words)
+            fills += 1
+
+    found = {"COMPONENTS": len(design.components), "PINS": len(design.pins), "SPECIALNETS": special_nets,
+             "NETS": len(design.nets), "FILLS": fills}
+    for name, count in found.items():
+        if count != declared[name]:
+            raise Unreadable(f"DEF {path}: {count} {name} read, {declared[name]} declared")
     return design
-
-
-def read_routes(words, target, special):
-    index = 0
-    layer = None
-    width = 0
-    last = None
-    while index < len(words):
-        word = words[index]
-        if word in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(words):
-            layer = words[index + 1]
-            width = int(words[index + 2]) if special and words[index + 2].isdigit() else 0
-            last = None
-            index += 2
-            continue
-        if word == "(" and layer:
-            x = words[index + 1]
-            y = words[index + 2]
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            if last is not None:
-                target.append((layer, width, last, (x, y)))
-            last = (x, y)
-            index += 4
-            continue
-        if layer and last is not None and re.match(r"^[A-Za-z_]", word) and word not in ("+", "SHAPE", "STYLE", "MASK", "RECT", "VIRTUAL"):
-            target.append((layer, "via", word, last))
-        index += 1
 
 
 # ----------------------------------------------------------------------------
@@ -237,67 +752,37 @@ def core_box(design):
     return (min(xs0), min(ys0), max(xs1), max(ys1) + pitch)
 
 
-def area_um2(design, sizes, macros_only=None):
+def row_area_um2(design):
+    area = 0.0
+    for words in design.rows:
+        if words[2] not in design.library.sites:
+            raise Unreadable(f"no LEF size for site {words[2]}")
+        width, height = design.library.sites[words[2]]
+        area += int(words[7]) * int(words[9]) * width * height
+    return area
+
+
+def area_um2(design):
     cells = 0.0
+    fill = 0.0
     macros = 0.0
+    sizes = design.library.sizes
     for master, _, _ in design.components.values():
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master}")
         width, height = sizes[master]
         if master.startswith("fakeram"):
             macros += width * height
+        elif matches(master, FILL_MASTERS):
+            fill += width * height
         else:
             cells += width * height
-    return cells, macros
+    return cells, fill, macros
 
 
 def matches(name, patterns):
     plain = name.replace("\\", "")
     return any(re.fullmatch(pattern.replace("*", ".*"), plain) for pattern in patterns)
-
-
-def via_rects(design, via, layer):
-    spec = design.vias.get(via)
-    if spec is None:
-        return None
-    rects = []
-    words = spec
-    if "VIARULE" in words:
-        keys = {}
-        index = 0
-        while index < len(words):
-            if words[index] == "+":
-                keys[words[index + 1]] = words[index + 2:index + 6]
-            index += 1
-        layers = keys.get("LAYERS", [])
-        if layer not in layers[:3]:
-            return []
-        cut_x, cut_y = (int(value) for value in keys["CUTSIZE"][:2])
-        space_x, space_y = (int(value) for value in keys["CUTSPACING"][:2])
-        rows, columns = (int(value) for value in keys.get("ROWCOL", ["1", "1"])[:2])
-        enclosure = [int(value) for value in keys["ENCLOSURE"][:4]]
-        offset = [int(value) for value in keys.get("OFFSET", ["0", "0", "0", "0"])[:4]]
-        origin = [int(value) for value in keys.get("ORIGIN", ["0", "0"])[:2]]
-        width = columns * cut_x + (columns - 1) * space_x
-        height = rows * cut_y + (rows - 1) * space_y
-        if layer == layers[2]:
-            ex, ey, dx, dy = enclosure[2], enclosure[3], offset[2], offset[3]
-        elif layer == layers[0]:
-            ex, ey, dx, dy = enclosure[0], enclosure[1], offset[0], offset[1]
-        else:
-            ex, ey, dx, dy = 0, 0, 0, 0
-        cx, cy = origin[0] + dx, origin[1] + dy
-        rects.append((cx - width // 2 - ex, cy - height // 2 - ey, cx + width // 2 + ex, cy + height // 2 + ey))
-        return rects
-    index = 0
-    while index < len(words):
-        if words[index] in ("RECT", "POLYGON") and words[index + 1] == layer:
-            corners = points(words[index + 2:index + 10])
-            xs = [int(x) for x, _ in corners]
-            ys = [int(y) for _, y in corners]
-            rects.append((min(xs), min(ys), max(xs), max(ys)))
-        index += 1
-    return rects
 
 
 # ----------------------------------------------------------------------------
@@ -317,7 +802,7 @@ class Result:
             self.failed += 1
 
 
-def check_outline(result, settings, design, sizes, stage):
+def check_outline(result, settings, design, stage):
     dbu = design.dbu
     x0, y0, x1, y1 = core_box(design)
     width = (x1 - x0) / dbu
@@ -326,15 +811,24 @@ def check_outline(result, settings, design, sizes, stage):
     target = float(settings["core_aspect"])
     result.report(f"{stage} outline", abs(aspect - target) <= ASPECT_TOLERANCE,
                   f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (target {target})")
-    cells, macros = area_um2(design, sizes)
-    utilization = 100.0 * (cells + macros) / (width * height)
-    return utilization, width, height
+    cells, fill, macros = area_um2(design)
+    core = width * height
+    return 100.0 * (cells + macros) / core, 100.0 * fill / core, width, height
 
 
-def check_macros(result, settings, design, sizes):
+def check_fill(result, design):
+    cells, fill, _ = area_um2(design)
+    rows = row_area_um2(design)
+    empty = rows - cells - fill
+    result.report("rows filled", abs(empty) <= 1e-6 * rows,
+                  f"{rows:.1f} um2 of rows hold {cells:.1f} um2 of cells and {fill:.1f} um2 of fill"
+                  + ("" if abs(empty) <= 1e-6 * rows else f", {empty:.3f} um2 left over"))
+
+
+def check_macros(result, settings, design):
     dbu = design.dbu
+    sizes = design.library.sizes
     die_centre = (design.die[0] + design.die[2]) / 2
-    halo = float(settings["macro_halo"]) * dbu
     channel = float(settings["channel_width"]) * dbu
     macros = {}
     for name, (master, location, orient) in design.components.items():
@@ -386,8 +880,9 @@ def check_macros(result, settings, design, sizes):
     return macros
 
 
-def check_keepouts(result, settings, design, sizes, macros):
+def check_keepouts(result, settings, design, macros):
     halo = float(settings["macro_halo"]) * design.dbu
+    sizes = design.library.sizes
     inside = []
     for name, (master, location, _) in design.components.items():
         if master.startswith("fakeram") or location is None:
@@ -410,7 +905,7 @@ def check_pins(result, settings, design):
     wrong = []
     layers = []
     for name, pin in design.pins.items():
-        if name in ("VDD", "VSS"):
+        if pin["supply"]:
             continue
         if pin["location"] is None or pin["box"] is None:
             wrong.append(f"{name} unplaced")
@@ -441,14 +936,33 @@ def check_pins(result, settings, design):
     result.report("clock and reset at north centre", not off, "within 2% of the centre" if not off else f"off centre: {off}")
 
 
-def check_layers(result, settings, design):
-    top = LAYER_ORDER.index(settings["max_signal_layer"])
-    high = [layer for layer, *_ in design.wires if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top]
-    high += [pin["layer"] for pin in design.pins.values()
-             if pin["layer"] and pin["name"] not in ("VDD", "VSS") and LAYER_ORDER.index(pin["layer"]) > top]
-    result.report("signal layers", settings["max_signal_layer"] == "M7" and not high,
-                  f"top signal layer {settings['max_signal_layer']}, {len(design.wires)} signal segments read"
-                  if not high else f"{len(high)} signal shapes above M7")
+def check_layers(result, settings, design, routed):
+    order = design.library.order
+    top_name = settings["max_signal_layer"]
+    if top_name not in order:
+        raise Unreadable(f"max_signal_layer {top_name} is not in the LEF")
+    top = order.index(top_name)
+    signal = collections.Counter()
+    high = collections.Counter()
+    for (group, layer), count in design.counts.items():
+        if group == "signal":
+            signal[layer] += count
+        if group in ("signal", "pin") and order.index(layer) > top:
+            high[layer] += count
+    total = sum(signal.values())
+    print("INFO signal shapes: " + (", ".join(f"{layer} {signal[layer]}" for layer in order if layer in signal)
+                                    or "none"))
+    if high:
+        first = next((shape for shape in design.shapes
+                      if shape[2] in ("signal", "pin") and order.index(shape[0]) > top), None)
+        detail = (f"{sum(high.values())} signal shapes above {top_name} "
+                  f"({', '.join(f'{layer} {count}' for layer, count in high.items())})"
+                  + (f", first {first[3]} {first[4]}" if first else ""))
+    elif routed and total == 0:
+        detail = "no signal routing read"
+    else:
+        detail = f"top signal layer {top_name}, {total} signal shapes read"
+    result.report("signal layers", top_name == RESERVED_LAYER and not high and (total > 0 or not routed), detail)
 
 
 def check_m7(result, settings, design):
@@ -470,44 +984,27 @@ def check_m7(result, settings, design):
                 return track
             k += 1
 
+    kinds = collections.Counter()
     bad = []
-    shapes = 0
-    for layer, width, start, end in design.special + design.wires:
-        if layer != "M7":
+    for layer, (left, _, right, _), group, owner, what in design.shapes:
+        if layer != RESERVED_LAYER:
             continue
-        if width == "via":
-            rects = via_rects(design, start, "M7")
-            if rects is None:
-                bad.append(f"via {start} not defined")
-                continue
-            for rect in rects:
-                shapes += 1
-                track = hits(end[0] + rect[0], end[0] + rect[2])
-                if track is not None:
-                    bad.append(f"via {start} at x {end[0] / dbu:.3f}")
-            continue
-        shapes += 1
-        half = width // 2
-        left = min(start[0], end[0]) - half
-        right = max(start[0], end[0]) + half
+        kinds[f"{group} {what.split()[0]}"] += 1
         track = hits(left, right)
         if track is not None:
-            bad.append(f"wire at x {left / dbu:.3f}-{right / dbu:.3f} on track {track / dbu:.3f}")
-    for pin in design.pins.values():
-        if pin["layer"] == "M7" and pin["box"] and pin["location"]:
-            shapes += 1
-            left = pin["location"][0] + min(pin["box"][0], pin["box"][2])
-            right = pin["location"][0] + max(pin["box"][0], pin["box"][2])
-            if hits(left, right) is not None:
-                bad.append(f"pin {pin['name']}")
-    result.report("M7 shapes off reserved tracks", not bad and shapes > 0,
-                  f"{shapes} M7 shapes, none within {clearance / dbu:.3f} um of a reserved track" if not bad and shapes
-                  else (f"{len(bad)} on reserved tracks: {bad[:4]}" if bad else "no M7 shape read"))
+            bad.append(f"{owner} {what} on track {track / dbu:.3f} (x {left / dbu:.3f} to {right / dbu:.3f})")
+    shapes = sum(kinds.values())
+    print(f"INFO {RESERVED_LAYER} shapes: " + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+                                             or "none"))
+    result.report(f"{RESERVED_LAYER} shapes off reserved tracks", not bad and shapes > 0,
+                  f"{shapes} shapes, none within {clearance / dbu:.3f} um of a reserved track" if not bad and shapes
+                  else (f"{len(bad)} on reserved tracks: {'; '.join(bad[:4])}" if bad
+                        else f"no {RESERVED_LAYER} shape read"))
 
     reserved = []
     laid = 0
     for words in design.tracks:
-        if words[1] != "X" or words[-1] != "M7":
+        if words[1] != "X" or words[-1] != RESERVED_LAYER:
             continue
         start, count, step = int(words[2]), int(words[4]), int(words[6])
         laid += count
@@ -516,58 +1013,81 @@ def check_m7(result, settings, design):
             if offset == 0:
                 reserved.append(start + index * step)
                 break
-    result.report("M7 tracks", laid > 0 and not reserved,
-                  f"{laid} M7 tracks, none on a reserved position" if laid and not reserved
-                  else ("no M7 tracks" if not laid else f"track on reserved x {reserved[0] / dbu:.3f}"))
+    result.report(f"{RESERVED_LAYER} tracks", laid > 0 and not reserved,
+                  f"{laid} tracks, none on a reserved position" if laid and not reserved
+                  else ("no tracks" if not laid else f"track on reserved x {reserved[0] / dbu:.3f}"))
+
+
+def scan_stops(design, masters, net):
+    # Scan inputs and output ports that a net reaches through buffers and
+    # inverters, each with the masters of the cells passed on the way
+    stops = []
+    paths = {net: []}
+    queue = [net]
+    while queue:
+        current = queue.pop()
+        for component, pin in design.nets.get(current, []):
+            if component == "PIN":
+                if pin.startswith("scan_out["):
+                    stops.append(("PIN", pin, paths[current]))
+                continue
+            master = masters.get(component, "")
+            if pin == "SI" and master.startswith(SCAN_FLOP):
+                stops.append((component, pin, paths[current]))
+            elif pin == "A" and SCAN_BUFFERS.match(master):
+                output = design.comp_pins.get((component, "Y"))
+                if output is not None and output not in paths:
+                    paths[output] = paths[current] + [master]
+                    queue.append(output)
+    return stops
 
 
 def check_chains(result, settings, design):
     count = int(settings["scan_chain_count"])
-    flops = {name for name, (master, _, _) in design.components.items() if master.startswith("SDFH")}
     masters = {name: master for name, (master, _, _) in design.components.items()}
+    flops = {name for name, master in masters.items() if master.startswith(SCAN_FLOP)}
     chained = set()
     lengths = []
     problems = []
     for chain in range(count):
-        net = design.pins.get(f"scan_in[{chain}]", {}).get("net")
+        port = f"scan_in[{chain}]"
+        net = design.pins.get(port, {}).get("net")
         length = 0
-        last = None
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            connections = design.nets.get(net, [])
-            if ("PIN", f"scan_out[{chain}]") in connections:
+        buffers = inverters = 0
+        last = port
+        ending = f"breaks at the unconnected QN of {last}" if net is None else None
+        while ending is None:
+            stops = scan_stops(design, masters, net)
+            if len(stops) != 1:
+                ending = (f"breaks after {last} at net {net}" if not stops
+                          else f"forks after {last} to {' and '.join(name for name, _, _ in stops[:3])}")
                 break
-            step = None
-            for component, pin in connections:
-                if component == "PIN":
-                    continue
-                master = masters.get(component, "")
-                if pin == "SI" and master.startswith("SDFH"):
-                    step = (component, "QN", True)
-                    break
-                if pin == "A" and re.match(r"^(BUF|HB|INV)", master):
-                    step = (component, "Y", False)
-            if step is None:
-                problems.append(f"chain {chain} breaks at net {net}")
-                net = None
+            component, pin, passed = stops[0]
+            inverted = sum(1 for master in passed if master.startswith(("INV", "CKINV")))
+            inverters += inverted
+            buffers += len(passed) - inverted
+            if component == "PIN":
+                ending = pin
                 break
-            component, output, is_flop = step
-            if is_flop:
-                if component in chained:
-                    problems.append(f"{component} on two chains")
-                chained.add(component)
-                length += 1
-                last = component
-            net = design.comp_pins.get((component, output))
-        if net is None:
-            if not any(p.startswith(f"chain {chain} ") for p in problems):
-                problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-        elif last and matches(last, settings["scan_sync_first"]):
+            if component in chained:
+                ending = f"reaches {component} a second time"
+                break
+            chained.add(component)
+            length += 1
+            last = component
+            net = design.comp_pins.get((component, "QN"))
+            if net is None:
+                ending = f"breaks at the unconnected QN of {last}"
+        print(f"INFO chain {chain:2d}: {length:4d} scan flops, {buffers:3d} buffers, {inverters:3d} inverters, "
+              f"{port} to {ending}")
+        if ending != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} {'ends at ' if ending.startswith('scan_out') else ''}{ending}")
+        elif matches(last, settings["scan_sync_first"]):
             problems.append(f"chain {chain} ends on synchronizer flop {last}")
         lengths.append(length)
-    result.report("scan chains", not problems and len(lengths) == count,
-                  f"{count} chains from scan_in to scan_out" if not problems else f"{problems[:4]}")
+    result.report("scan chains", not problems,
+                  f"{count} chains intact from scan_in to scan_out" if not problems
+                  else f"{len(problems)} of {count} broken: {'; '.join(problems[:4])}")
     missing = flops - chained
     result.report("scan coverage", not missing, f"{len(chained)} of {len(flops)} scan flops on chains"
                   if not missing else f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
@@ -581,36 +1101,48 @@ def check_chains(result, settings, design):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed itp to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed itp to its floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", default="build/pnr/1_floorplan.def")
-    parser.add_argument("--placed", default="build/pnr/9_detail_place.def")
+    layouts = parser.add_mutually_exclusive_group()
+    layouts.add_argument("--placed", help="placed DEF (build/pnr/9_detail_place.def when no layout is given)")
+    layouts.add_argument("--routed", help="routed DEF with fill")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
+    routed = arguments.routed is not None
+    stage = "routed" if routed else "placed"
+    layout_path = arguments.routed if routed else (arguments.placed or "build/pnr/9_detail_place.def")
 
     result = Result()
     try:
         settings = read_settings(arguments.settings)
-        sizes = read_lef_sizes(arguments.lef_dir)
-        floorplan = read_def(arguments.floorplan)
-        placed = read_def(arguments.placed)
+        library = read_lef(arguments.lef_dir)
+        floorplan = read_def(arguments.floorplan, library)
+        layout = read_def(layout_path, library)
 
-        utilization, width, height = check_outline(result, settings, floorplan, sizes, "floorplan")
+        utilization, _, width, height = check_outline(result, settings, floorplan, "floorplan")
         target = 100.0 * float(settings["core_utilization"])
         result.report("starting utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
                       f"{utilization:.2f}% of a {width:.2f} x {height:.2f} um core (target {target:.0f}%)")
-        placed_utilization, _, _ = check_outline(result, settings, placed, sizes, "placed")
-        print(f"INFO placed utilization {placed_utilization:.2f}%")
-        if placed.die != floorplan.die:
-            result.report("outline kept", False, "the placed die differs from the floorplan")
+        layout_utilization, fill, _, _ = check_outline(result, settings, layout, stage)
+        if routed:
+            # Fill takes every free site, so the routed figure is given
+            # without it and the fill is held to the rows instead.
+            print(f"INFO routed utilization {layout_utilization:.2f}% of the core in cells and macros, "
+                  f"{layout_utilization + fill:.2f}% with fill")
+            check_fill(result, layout)
+        else:
+            print(f"INFO placed utilization {layout_utilization:.2f}%")
+        if layout.die != floorplan.die:
+            result.report("outline kept", False, f"the {stage} die differs from the floorplan")
 
-        macros = check_macros(result, settings, placed, sizes)
-        check_keepouts(result, settings, placed, sizes, macros)
-        check_pins(result, settings, placed)
-        check_layers(result, settings, placed)
-        check_m7(result, settings, placed)
-        check_chains(result, settings, placed)
+        macros = check_macros(result, settings, layout)
+        check_keepouts(result, settings, layout, macros)
+        check_pins(result, settings, layout)
+        check_layers(result, settings, layout, routed)
+        check_m7(result, settings, layout)
+        check_chains(result, settings, layout)
     except (Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"FAIL unreadable: {error}")
         print(f"{result.passed} passed, {result.failed + 1} failed")

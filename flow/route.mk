@@ -21,3 +21,9 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 $(PNR_DIR)/reports/routed.png: $(PNR_DIR)/final.def flow/route_picture.tcl
 	mkdir -p $(@D)
 	PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/route_picture.tcl
+
+# The README's picture is this one, reduced to 800 pixels and 64 colours
+.PHONY: readme-picture
+
+readme-picture: $(PNR_DIR)/reports/routed.png
+	convert $< -resize 800x -colors 64 doc/images/itp_routed.png
