@@ -111,3 +111,43 @@ route: $(PNR_DIR)/final.odb
 
 route-reports: $(PNR_DIR)/reports/route_final_func.txt $(PNR_DIR)/reports/route_final_mbist.txt \
     $(PNR_DIR)/reports/route_final_shift.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_WORK    ?= build/h
+HANDOFF_THREADS ?= 4
+
+HANDOFF_ENV = PNR_DIR=$(PNR_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_CMD = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
+
+$(HANDOFF_WORK)/itp_abstract.lef: $(PNR_DIR)/final.odb flow/abstract.tcl $(PNR_COMMON)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) ABSTRACT_LEF=$@ $(HANDOFF_CMD) -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl
+
+# The platform has one set of extraction rules, so the three corners take
+# the same extraction.
+$(HANDOFF_DIR)/itp_SS.spef $(HANDOFF_DIR)/itp_TT.spef $(HANDOFF_DIR)/itp_FF.spef &: \
+    $(PNR_DIR)/final.odb flow/extract.tcl $(PNR_COMMON)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) SPEF_FILE=$(HANDOFF_DIR)/itp_SS.spef $(HANDOFF_CMD) -log $(HANDOFF_WORK)/extract.log flow/extract.tcl
+	cp $(HANDOFF_DIR)/itp_SS.spef $(HANDOFF_DIR)/itp_TT.spef
+	cp $(HANDOFF_DIR)/itp_SS.spef $(HANDOFF_DIR)/itp_FF.spef
+
+# One session for each mode and corner, with only that corner loaded
+timing_model = $(HANDOFF_ENV) MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc \
+               MODEL_SPEF=$(HANDOFF_DIR)/itp_$(2).spef MODEL_LIB=$@ \
+               $(HANDOFF_CMD) -log $(HANDOFF_WORK)/model_$(1)_$(2).log flow/timing_model.tcl
+
+TIMING_MODEL_DEPS := $(PNR_DIR)/final.odb flow/timing_model.tcl $(PNR_COMMON)
+
+$(HANDOFF_DIR)/itp_func_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_func.sdc $(TIMING_MODEL_DEPS)
+	$(call timing_model,func,$*)
+
+$(HANDOFF_DIR)/itp_mbist_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_mbist.sdc $(TIMING_MODEL_DEPS)
+	$(call timing_model,mbist,$*)
+
+$(HANDOFF_DIR)/itp_shift_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_shift.sdc $(TIMING_MODEL_DEPS)
+	$(call timing_model,shift,$*)
