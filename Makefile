@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/itp.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place floorplan-check sim model equivalence early ci ci-function ci-layout signoff clean FORCE
+.PHONY: all synth floorplan place floorplan-check sim model equivalence early ci ci-function ci-layout signoff handoff clean FORCE
 
 all: synth place-reports route-reports gds route-picture
 
@@ -32,6 +32,7 @@ include checks/checks.mk
 include tools/checks_sim.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/handoff.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -61,6 +62,13 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	$(MAKE) routed-checks routed-checks-fail
 
 # ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Views of the routed block for the top level, in build/handoff
+handoff: $(HANDOFF_FILES)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -77,4 +85,4 @@ ci-layout:
 	$(MAKE) project-checks project-checks-fail
 
 clean:
-	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/signoff build/signoff-ci build/signoff-early
+	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early

@@ -26,7 +26,8 @@ RESET_X_RTL    ?= $(RTL_FILES)
         scan-shift-check scan-shift-check-fail \
         reset-x-check reset-x-check-fail \
         slvt-check slvt-check-fail \
-        bist-paths-check bist-paths-check-fail
+        bist-paths-check bist-paths-check-fail \
+        lef-m7-check lef-m7-check-fail
 
 # The placed set runs in CI. The routed set adds the checks of the final
 # layout and runs with the whole sign-off.
@@ -162,3 +163,25 @@ bist-paths-check-fail:
 	cat $(CASES_DIR)/read_gate.txt
 	grep -F "FAIL read: u_gtc.u_bank0.g_sram.u_sram.u_macro rd_out[5] reaches AND2x2_ASAP7_75t_R inserted_gate pin A" \
 	  $(CASES_DIR)/read_gate.txt
+
+# ----------------------------------------------------------------------------
+# Abstract M7 openings
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR ?= build/handoff
+
+lef-m7-check: $(HANDOFF_DIR)/itp.lef
+	$(PYTHON3) checks/lef_m7_check.py --lef $<
+
+# The strip west of the reserved track nearest x = 100 um is widened over
+# that track. The check must fail and name exactly that one track.
+lef-m7-check-fail: $(HANDOFF_DIR)/itp.lef
+	mkdir -p $(CASES_DIR)
+	$(PYTHON3) tests/cases/cover_m7_track.py $< $(CASES_DIR)/covered_m7.lef flow/settings.tcl 100 \
+	  > $(CASES_DIR)/covered_m7.expected
+	if $(PYTHON3) checks/lef_m7_check.py --lef $(CASES_DIR)/covered_m7.lef > $(CASES_DIR)/covered_m7.txt; then \
+	  echo "LEF M7 check passed a covered reserved track"; exit 1; \
+	fi
+	cat $(CASES_DIR)/covered_m7.txt
+	grep "^FAIL M7 reserved tracks open: 1 of [0-9]* covered, track $$(cat $(CASES_DIR)/covered_m7.expected) under OBS" \
+	  $(CASES_DIR)/covered_m7.txt
