@@ -77,7 +77,7 @@ var
   seen         : array [value_t] of boolean;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 procedure Sample(var s : sync_t; d : boolean; fast : boolean);
