@@ -405,8 +405,14 @@ which gives a core of 24,937 um2, about 224 x 112 um. The floorplan script
 applies the formula to the synthesized netlist, rounds the height to whole
 rows (0.27 um) and the width to whole sites (0.054 um), and adds a 1.08 um
 margin to the die. The outline is fixed at RTL freeze from the measured
-synthesized area, which replaces the first estimate. All dimensions in this
-section are taken at the first estimate.
+synthesized area, which replaces the first estimate. Other dimensions in
+this section are taken at the first estimate.
+
+At RTL freeze (commit 04306ff, queue depth 18) synthesis gives A\ :sub:`c` =
+4,779 um2, and the script places A\ :sub:`m` = 8,467 um2 from the macro
+abstracts. The fixed outline is a core of 225.72 x 112.86 um (25,475 um2)
+at 52.00% and a die of 227.88 x 115.02 um (26,211 um2), as the build of
+commit 9133db7 reports it.
 
 7.2 Floorplan
 -------------

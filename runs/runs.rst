@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the runs of the itp partition
+.. ===========================================================================
+
+========
+Runs
+========
+
+Each run that decided something is listed below with its record. WNS and
+hold are the worst over the functional modes (setup at SS, hold at FF), and
+area is the standard-cell area.
+
+.. table:: Runs
+
+   ===== ======== ================ ========= ====== ========= ======== ===== ===========
+   Run   Commit   Stage reached    WNS (ps)  TNS    Hold (ps) Overflow DRC   Area (um2)
+   ===== ======== ================ ========= ====== ========= ======== ===== ===========
+   R01   91ef5ee  synthesis        +15 est.  n/a    n/a       n/a      n/a   4,779
+   R02   b289135  placement        +98.4     0      -7.0 id.  n/a      n/a   5,810
+   R03 A b289135  route, sign-off  +88.7     0      +8.0      0        35 m. n/a
+   R03 C 9133db7  route, sign-off  +80.9     0      +9.9      0        19    5,969
+   R05   9133db7  GDS, sign-off    +59.3     0      +9.3      0        0     5,939
+   ===== ======== ================ ========= ====== ========= ======== ===== ===========
+
+In the table, "est." is the synthesis tool's own layout estimate, "id." is
+hold with ideal clocks before the tree, and "m." counts router markers, not
+DRC deck results. R03 C ran on a copy with the floorplan change that 9133db7
+then committed, before the M7 strap fix. R04 is a scan fix with no layout
+figures of its own.
+
+Records:
+
+- `r01_queue_depth.rst`: synthesis count and the queue depth
+- `r02_first_placement.rst`: first placement of the full design
+- `r03_first_route.rst`: clock tree, routing and the first layout sign-off
+- `r04_scan_enable.rst`: clock-gate test enables and the scan shift check
+- `r05_signoff.rst`: clean rebuild and the whole sign-off
+
+``signoff.csv`` holds the figures of S1, written by ``signoff run --record``.

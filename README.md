@@ -1,0 +1,105 @@
+# Tamalpais-ITP
+
+Tamalpais-ITP is the indirect branch target predictor of one core front end,
+hardened as the partition `itp` in ASAP7 at 900 MHz. Each lookup reads a
+global target cache indexed by the PC and a 40-bit path history, and a local
+target cache indexed by the PC and the branch's own history, and a chooser of
+2-bit counters picks the provider. Retired branches train the four tables
+through an update queue, and redirects restore the path history from a
+32-entry checkpoint file. The block holds 16 single-port SRAM macros with
+March C- BIST collars, 16 scan chains and 821 clock gates.
+
+![Routed layout of itp](doc/images/itp_routed.png)
+
+The picture is the routed layout of commit 9133db7 without M8 and M9,
+written by `make route-picture readme-picture`.
+
+## Status
+
+Every figure below is from the build of commit 9133db7 (`make all` from an
+empty build folder) and the whole sign-off run on it (`make signoff`, run
+S1), unless the table says otherwise. RTL freeze is declared at commit
+04306ff, whose RTL (queue depth 18) is unchanged since and is the RTL of
+every run below. The outline fixed with it is a 227.88 x 115.02 um die
+(26,211 um2) and a 225.72 x 112.86 um core (25,475 um2).
+
+The whole sign-off run S1 ends in `SIGNOFF PASS itp: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record` (run record
+R05). The mbist power run and the project's own checks on the routed layout
+also pass. One item stands open in `signoff/pending`: the locked planned
+size (see Open items).
+
+The targets of the specification are set against the measured results
+below.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +59.3 ps | S1 `slack` |
+| Hold at FF, all modes | 0 ps | +9.3 ps | S1 `slack` |
+| Lookup latency | at most 6 cycles | 6 | S1 bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | S1 bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | S1 bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | S1 bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | S1 bench, mbist |
+| Static IR drop per rail, func | at most 3% | 2.77% | S1 `ir` |
+| Static IR drop per rail, mbist | at most 3% | 2.78% | `power,ir` with the mbist workload, S1 layout |
+| SLVT share | at most 35% | 2.19% | `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization | 225.72 x 112.86 um core, 52.00% | `make floorplan-check` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 5,040 shapes on a reserved track | `make route-check` |
+| Port registers against the mean clock | 30 ps | 9.2 ps | S1 `clocks` |
+| SRAM clock lead at FF | at least 30 ps | 32.9 to 43.4 ps | route report |
+| DRC, LVS | no error beyond a stock block | pass | S1 `drc`, `lvs` |
+| Cells | about 50,000 planned | 27,986 at synthesis, 32,679 after layout | R01, S1 |
+
+The mutant draw catches 30 of 30 general and 18 of 20 control mutants, and
+the testbench reaches 100% of lines and 99.6% of branches.
+
+## Open items
+
+- The locked limits give a planned size of 100,000 cells, twice the
+  specification's "about 50,000". The item stands in `signoff/pending` and is
+  left to the owner of the limits.
+- The design has about 33,000 cells after layout, not 50,000, at the largest
+  accepted queue depth. The planned size is corrected in R01, not padded.
+- The block's static IR drop leaves little of the 3% to the top level
+  (section 5 of the integration notes).
+- The DRC deck ran on 56 of the die's 276 windows, as the sign-off command
+  samples them.
+- Two control mutants survive, and the testbench cannot see them at the
+  ports (the starvation counter's reset value, and the control port's
+  address register loading while the master holds the address).
+- A folding redirect to the open entry with 31 entries live leaves that
+  entry open, so an older branch that holds it restores the folded history
+  (interface specification, section 4.4).
+
+## Building and testing
+
+The test command is `.ci/run`, which runs `make -j2 ci`: the testbench,
+mutants and coverage through the sign-off command, beside the flow through
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off and the project's own checks with their failure cases.
+
+| Target | What it does |
+|---|---|
+| `make all` | synthesis, layout to GDS, reports and pictures |
+| `make sim` | the twelve testbench runs in both simulators |
+| `make signoff` | the whole sign-off, the mbist power run and the project's checks on the routed layout |
+| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions |
+| `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
+| `make equivalence` | equivalence of a netlist with the RTL |
+
+The flow needs the installed sign-off command `signoff`, the ASAP7 platform
+under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and z3. The four team tools
+and their versions, and which one runs each step, are listed in
+[tools/README.rst](tools/README.rst).
+
+## Documents
+
+- [doc/interface.rst](doc/interface.rst): ports, registers and ordering rules
+- [doc/plan.rst](doc/plan.rst): units, floorplan, clocking and budgets
+- [doc/design_review.rst](doc/design_review.rst): review findings and their cover
+- [doc/integration.rst](doc/integration.rst): notes for the top level
+- [runs/runs.rst](runs/runs.rst): the runs and their records
