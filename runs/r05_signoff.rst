@@ -45,6 +45,21 @@ passed, and each was seen to fail on its bad case.
    Router markers, overflow        0, 0
    =============================== ==============================
 
+The worst setup path of S1 in func at SS is a scan input into the first
+flop of the control-port chain, a crossing bounded by its maximum delay
+(from ``timing/func/SS/setup.rpt``)::
+
+   Startpoint: scan_in[8] (input port clocked by clk)
+   Endpoint: u_cfg_port.cfg_ack_q$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by cfg_clk)
+                             0.6100    0.8919 v input external delay
+                                       1.0336   data arrival time
+                             1.1110    1.1110   max_delay
+                                       0.0593   slack (MET)
+
+The worst hold path at FF runs along the control-port scan chain between
+two ``cfg_rdata_q`` flops on the cfg_clk tree behind the test clock mux.
+
 Not covered: the DRC deck ran on 56 of the die's 276 windows, as the
 sign-off command samples them, and antenna rules are not applicable because
 the kit has none. The macros are black boxes without layout.
