@@ -83,7 +83,9 @@ because the block holds no hardened level.
 The functional workload of the testbench draws 100.5 mW at the sign-off
 corner, of which 92.9 mW is the macros' figure from the specification. The
 block's own static IR drop is 2.77% per rail in func and 2.78% in mbist, against
-the block limit of 3%. The drops of the levels add, so the top's grid must
+the block limit of 3%. The largest drop sits at the chooser macros' VDD
+pins (612.5 mV of 630 mV), whose supply reaches M8 through the one-track M7
+straps. The drops of the levels add, so the top's grid must
 hold its own drop to the block pins within what remains of the chip budget.
 
 6 Test
