@@ -66,8 +66,9 @@ the testbench reaches 100% of lines and 99.6% of branches.
   accepted queue depth. The planned size is corrected in R01, not padded.
 - The block's static IR drop leaves little of the 3% to the top level
   (section 5 of the integration notes).
-- The DRC deck ran on 56 of the die's 276 windows, as the sign-off command
-  samples them.
+- The DRC deck ran on 56 of the die's 276 windows in S1, as the sign-off
+  command samples them, and on a second draw of 56 (`--seed 2`), which also
+  passed. The other windows are unchecked.
 - Two control mutants survive, and the testbench cannot see them at the
   ports (the starvation counter's reset value, and the control port's
   address register loading while the master holds the address).
