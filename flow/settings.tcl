@@ -103,9 +103,12 @@ set m5_width           0.12
 set m5_pitch           5.4
 set m6_width           0.288
 set m6_pitch           5.4
-set m7_strap_groups    14
+# One M7 pair every 1.344 um and M8/M9 pairs every 10 um: the chooser
+# macros' supply reaches M8 only through one-track M7 straps, and half these
+# densities left a 2.77% drop against the 3% limit.
+set m7_strap_groups    7
 set m89_width          1.6
-set m89_pitch          20.0
+set m89_pitch          10.0
 set m67_cut_pitch      {0.34 0.08}
 set m89_cut_pitch      0.114
 
