@@ -12,8 +12,8 @@ Tamalpais-ITP Integration Notes
 
 ``itp`` is one flat hardened partition with no hardened block inside it. The
 16 SRAM macros are the kit's fakeram black boxes. The figures below are from
-the layout of commit 9133db7, signed off in every mode by run S1 (run record
-R05).
+the layout of commit 2e94520, signed off in every mode by run S2 (run record
+R06).
 
 .. table:: Outline
 
@@ -23,7 +23,7 @@ R05).
    Die                      227.880 x 115.020 um
    Core                     225.720 x 112.860 um
    Starting utilization     52.00%
-   Final utilization        57.02% without fill
+   Final utilization        57.23% without fill
    Signal layers            M1 to M7
    Supply pins              VDD and VSS straps on M9
    Lookup pins              north edge, M5
@@ -47,16 +47,16 @@ reserved track, and ``make lef-m7-check`` holds it to that.
 
 ``clk`` enters at the north centre. The tree reaches the registers with the
 mean latencies below (routed, all modes). The sign-off run gives a port skew
-of 9.2 ps, against its limit of 30 ps.
+of 12.4 ps, against its limit of 30 ps.
 
 .. table:: Clock latency at the registers
 
    ====== ============= =================
    Corner Mean (ps)     Range (ps)
    ====== ============= =================
-   SS     256.8         189.8 to 265.1
-   TT     188.9         136.6 to 195.6
-   FF     152.2         107.4 to 158.0
+   SS     268.7         187.6 to 276.7
+   TT     200.4         140.7 to 207.4
+   FF     163.7         115.2 to 170.6
    ====== ============= =================
 
 ``cfg_clk`` is asynchronous to ``clk``. The control-port handshake needs
@@ -82,10 +82,10 @@ because the block holds no hardened level.
 
 The functional workload of the testbench draws 100.5 mW at the sign-off
 corner, of which 92.9 mW is the macros' figure from the specification. The
-block's own static IR drop is 2.77% per rail in func and 2.78% in mbist, against
-the block limit of 3%. The largest drop sits at the chooser macros' VDD
-pins (612.5 mV of 630 mV), whose supply reaches M8 through the one-track M7
-straps. The drops of the levels add, so the top's grid must
+block's own static IR drop is 1.13% per rail in func and 1.14% in mbist,
+against the block limit of 3%, fed over its M9 pins. The largest drop sits at
+the chooser macros' VDD pins, whose supply reaches M8 through the one-track
+M7 straps. The drops of the levels add, so the top's grid must
 hold its own drop to the block pins within what remains of the chip budget.
 
 6 Test

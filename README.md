@@ -11,21 +11,20 @@ March C- BIST collars, 16 scan chains and 821 clock gates.
 
 ![Routed layout of itp](doc/images/itp_routed.png)
 
-The picture is the routed layout of commit 9133db7 without M8 and M9,
+The picture is the routed layout of commit 2e94520 without M8 and M9,
 written by `make route-picture readme-picture`.
 
 ## Status
 
-Every figure below is from the build of commit 9133db7 (`make all` from an
-empty build folder) and the whole sign-off run on it (`make signoff`, run
-S1), unless the table says otherwise. RTL freeze is declared at commit
+Every figure below is from the build of commit 2e94520 (`make all`) and the
+whole sign-off run on it (run S2), unless the table says otherwise. RTL freeze is declared at commit
 04306ff, whose RTL (queue depth 18) is unchanged since and is the RTL of
 every run below. The outline fixed with it is a 227.88 x 115.02 um die
 (26,211 um2) and a 225.72 x 112.86 um core (25,475 um2).
 
-The whole sign-off run S1 ends in `SIGNOFF PASS itp: 28 passed; not
+The whole sign-off run S2 ends in `SIGNOFF PASS itp: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record` (run record
-R05). The mbist power run and the project's own checks on the routed layout
+R06), as did S1 on the first clean rebuild (R05). The mbist power run and the project's own checks on the routed layout
 also pass. One item stands open in `signoff/pending`: the locked planned
 size (see Open items).
 
@@ -34,25 +33,25 @@ below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +59.3 ps | S1 `slack` |
-| Hold at FF, all modes | 0 ps | +9.3 ps | S1 `slack` |
-| Lookup latency | at most 6 cycles | 6 | S1 bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | S1 bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | S1 bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | S1 bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | S1 bench, mbist |
-| Static IR drop per rail, func | at most 3% | 2.77% | S1 `ir` |
-| Static IR drop per rail, mbist | at most 3% | 2.78% | `power,ir` with the mbist workload, S1 layout |
-| SLVT share | at most 35% | 2.19% | `make slvt-check`, routed |
+| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +49.6 ps | S2 `slack` |
+| Hold at FF, all modes | 0 ps | +8.6 ps | S2 `slack` |
+| Lookup latency | at most 6 cycles | 6 | S2 bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | S2 bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | S2 bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | S2 bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | S2 bench, mbist |
+| Static IR drop per rail, func | at most 3% | 1.13% | S2 `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | `power,ir` with the mbist workload, S2 layout |
+| SLVT share | at most 35% | 4.11% | `make slvt-check`, routed |
 | Outline | 2:1 at 52% starting utilization | 225.72 x 112.86 um core, 52.00% | `make floorplan-check` |
 | BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
 | SRAM read data to first flop | wire and buffers | 896 of 896 bits | `make bist-paths-check`, routed |
 | Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 5,040 shapes on a reserved track | `make route-check` |
-| Port registers against the mean clock | 30 ps | 9.2 ps | S1 `clocks` |
-| SRAM clock lead at FF | at least 30 ps | 32.9 to 43.4 ps | route report |
-| DRC, LVS | no error beyond a stock block | pass | S1 `drc`, `lvs` |
-| Cells | about 50,000 planned | 27,986 at synthesis, 32,679 after layout | R01, S1 |
+| M7 reservation | one track in three free | 0 of 17,750 M7 shapes on a reserved track | `make route-check` |
+| Port registers against the mean clock | 30 ps | 12.4 ps | S2 `clocks` |
+| SRAM clock lead at FF | at least 30 ps | 34.7 to 47.3 ps | route report |
+| DRC, LVS | no error beyond a stock block | pass | S2 `drc`, `lvs` |
+| Cells | about 50,000 planned | 27,986 at synthesis, 33,108 after layout | R01, S2 |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants, and
 the testbench reaches 100% of lines and 99.6% of branches.
@@ -64,11 +63,9 @@ the testbench reaches 100% of lines and 99.6% of branches.
   left to the owner of the limits.
 - The design has about 33,000 cells after layout, not 50,000, at the largest
   accepted queue depth. The planned size is corrected in R01, not padded.
-- The block's static IR drop leaves little of the 3% to the top level
-  (section 5 of the integration notes).
-- The DRC deck ran on 56 of the die's 276 windows in S1, as the sign-off
-  command samples them, and on a second draw of 56 (`--seed 2`), which also
-  passed. The other windows are unchecked.
+- The DRC deck ran on 56 of the die's 276 windows in each sign-off run, as
+  the sign-off command samples them. A second draw of 56 (`--seed 2`) on the
+  S1 layout also passed. The other windows are unchecked.
 - Two control mutants survive, and the testbench cannot see them at the
   ports (the starvation counter's reset value, and the control port's
   address register loading while the master holds the address).
