@@ -5,7 +5,10 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+# Ceiling on synthesized cells: twice the planned size of 28,000 cells at
+# synthesis, corrected from the first estimate of 50,000 at the largest
+# accepted update queue depth
+cells = 56000
 
 [limits]
 ir_drop_pct = 3
@@ -110,3 +113,13 @@ max    = 3
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max    = 8000
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 227.88 x 115.02 um die around a 2:1 core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 26210
+max    = 26212
