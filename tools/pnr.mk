@@ -18,6 +18,9 @@ PNR_HOOKS     ?= tools/pnr_hooks.tcl
 PNR_COMMON    := flow/settings.tcl
 ROUTE_COMMON  := $(PNR_COMMON) flow/route_settings.tcl $(PNR_HOOKS)
 
+# Files that the mode constraints source
+PNR_SDC_SOURCED ?= constraints/itp_environment.sdc constraints/itp_ports.sdc constraints/itp_crossings.sdc
+
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) \
           PNR_SDC_FUNC=$(PNR_SDC_FUNC) PNR_SDC_MBIST=$(PNR_SDC_MBIST) \
           PNR_SDC_SHIFT=$(PNR_SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS)
@@ -46,26 +49,26 @@ $(PNR_DIR)/5_pins.odb: $(PNR_DIR)/4_pdn.odb flow/pins.tcl $(PNR_COMMON)
 $(PNR_DIR)/6_scan_swap.odb: $(PNR_DIR)/5_pins.odb flow/scan_swap.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/6_scan_swap.log flow/scan_swap.tcl
 
-$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl $(PNR_SDC_FUNC) $(PNR_COMMON)
+$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/7_global_place.log flow/global_place.tcl
 
 $(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/8_scan_stitch.log flow/scan_stitch.tcl
 
-$(PNR_DIR)/9_detail_place.odb: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_SDC_FUNC) $(PNR_COMMON)
+$(PNR_DIR)/9_detail_place.odb: $(PNR_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/9_detail_place.log flow/detail_place.tcl
 
-$(PNR_DIR)/reports/place_%.txt: $(PNR_DIR)/9_detail_place.odb flow/report_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_MBIST)
+$(PNR_DIR)/reports/place_%.txt: $(PNR_DIR)/9_detail_place.odb flow/report_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(PNR_SDC_MBIST)
 	mkdir -p $(PNR_DIR)/logs && PLACE_MODE=$* $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/report_place_$*.log flow/report_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree to final database
 # ----------------------------------------------------------------------------
 
-$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_detail_place.odb flow/cts.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_detail_place.odb flow/cts.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/10_cts.log flow/cts.tcl
 
-$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+$(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/11_global_route.log flow/global_route.tcl
 
 $(PNR_DIR)/12_detail_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)
@@ -73,11 +76,11 @@ $(PNR_DIR)/12_detail_route.odb: $(PNR_DIR)/11_global_route.odb flow/detail_route
 
 # Hold is mended on the routed database, first in the functional mode and
 # then in shift, where the scan enable and the reset pins are timed.
-$(PNR_DIR)/13_eco_func.odb: $(PNR_DIR)/12_detail_route.odb flow/eco.tcl $(PNR_SDC_FUNC) $(ROUTE_COMMON)
+$(PNR_DIR)/13_eco_func.odb: $(PNR_DIR)/12_detail_route.odb flow/eco.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
 	mkdir -p $(PNR_DIR)/logs && ECO_MODE=func ECO_FROM=12_detail_route ECO_TO=13_eco_func \
 	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/13_eco_func.log flow/eco.tcl
 
-$(PNR_DIR)/14_eco_shift.odb: $(PNR_DIR)/13_eco_func.odb flow/eco.tcl $(PNR_SDC_SHIFT) $(ROUTE_COMMON)
+$(PNR_DIR)/14_eco_shift.odb: $(PNR_DIR)/13_eco_func.odb flow/eco.tcl $(PNR_SDC_SHIFT) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
 	mkdir -p $(PNR_DIR)/logs && ECO_MODE=shift ECO_FROM=13_eco_func ECO_TO=14_eco_shift \
 	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/14_eco_shift.log flow/eco.tcl
 
@@ -85,7 +88,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/14_eco_shift.odb flow/finish.tcl $(ROUTE_COMMON
 	$(PNR_RUN) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
 
 $(PNR_DIR)/reports/route_final_%.txt: $(PNR_DIR)/final.odb flow/report_route.tcl $(ROUTE_COMMON) \
-    $(PNR_SDC_FUNC) $(PNR_SDC_MBIST) $(PNR_SDC_SHIFT)
+    $(PNR_SDC_FUNC) $(PNR_SDC_MBIST) $(PNR_SDC_SHIFT) $(PNR_SDC_SOURCED)
 	mkdir -p $(PNR_DIR)/logs && ROUTE_MODE=$* $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/report_final_$*.log flow/report_route.tcl
 
 # Each stage writes its DEF, and the last ones their netlists, with the database
