@@ -54,11 +54,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
 # A whole run rebuilds the layout and the GDS first, reads the files that
-# [files] names, then runs the project's own checks on the same layout
+# [files] names, then reports the named critical paths from its timing
+# inputs and runs the project's own checks on the same layout
 signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-reports route-picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
 	    --out build/signoff-mbist-ir -j $(THREADS)
+	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
 	$(MAKE) routed-checks routed-checks-fail
 
 # ------------------------------------------------------------------------------

@@ -27,3 +27,26 @@ $(PNR_DIR)/reports/routed.png: $(PNR_DIR)/final.def flow/route_picture.tcl
 
 readme-picture: $(PNR_DIR)/reports/routed.png
 	convert $< -resize 800x -colors 64 doc/images/itp_routed.png
+
+# ----------------------------------------------------------------------------
+# Critical paths
+# ----------------------------------------------------------------------------
+
+# Named paths of the sign-off run, read with the timer that the sign-off
+# command uses. The layout tool's timer gave slacks up to 7 ps away from the
+# sign-off reports on the same database, parasitics and constraints.
+SIGNOFF_RUN      ?= build/signoff/itp
+TIMER            ?= openroad
+CRITICAL_THREADS ?= 4
+CRITICAL_RUNS    := func_SS mbist_SS func_FF mbist_FF shift_FF
+
+.PHONY: critical-paths
+
+critical-paths: $(foreach run,$(CRITICAL_RUNS),$(PNR_DIR)/reports/critical_$(run).txt)
+
+$(PNR_DIR)/reports/critical_%.txt: $(SIGNOFF_RUN)/report.json flow/critical_paths.tcl
+	mkdir -p $(@D)
+	CRITICAL_MODE=$(word 1,$(subst _, ,$*)) CRITICAL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CRITICAL_SIGNOFF=$(SIGNOFF_RUN) CRITICAL_THREADS=$(CRITICAL_THREADS) \
+	  CRITICAL_SUMMARY=$@ CRITICAL_DETAILS=$(@:.txt=.rpt) \
+	  $(TIMER) -threads $(CRITICAL_THREADS) -no_splash -exit flow/critical_paths.tcl > $(@:.txt=.log)
