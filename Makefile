@@ -14,6 +14,7 @@ PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/itp.toml
+SIGNOFF_FLAGS  ?=
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -55,9 +56,10 @@ early: $(PLACED_DEF)
 
 # A whole run rebuilds the layout and the GDS first, reads the files that
 # [files] names, then reports the named critical paths from its timing
-# inputs and runs the project's own checks on the same layout
+# inputs and runs the project's own checks on the same layout.
+# SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
 signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-reports route-picture
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
 	    --out build/signoff-mbist-ir -j $(THREADS)
 	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
