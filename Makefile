@@ -69,8 +69,9 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# Views of the routed block for the top level, in build/handoff
-handoff: $(HANDOFF_FILES)
+# Views of the routed block for the top level, in build/handoff, with the
+# read-back of the abstract and each Liberty view in a top session
+handoff: $(HANDOFF_FILES) handoff-readback-fail
 
 # ------------------------------------------------------------------------------
 # Continuous integration

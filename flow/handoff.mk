@@ -13,7 +13,8 @@ PYTHON3         ?= python3
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,itp.gds itp.v itp.def itp.lef itp_scan.stil itp_bist.txt) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/itp_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(mode)_$(corner).lib))
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(mode)_$(corner).lib)) \
+                 $(HANDOFF_DIR)/readback.txt
 
 # ----------------------------------------------------------------------------
 # Layout and netlist
@@ -64,3 +65,10 @@ $(HANDOFF_DIR)/itp_bist.txt: $(PNR_DIR)/final.v $(SIM_DIR)/verilator/mbist.log f
 	mkdir -p $(@D)
 	$(PYTHON3) flow/bist_description.py --netlist $(PNR_DIR)/final.v --bench-log $(SIM_DIR)/verilator/mbist.log \
 	  --period-ns $(SIM_PERIOD) --out $@
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/readback.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/itp_$(mode)_$(corner).txt))
+	cat $^ > $@
