@@ -154,3 +154,27 @@ $(HANDOFF_DIR)/itp_mbist_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_
 
 $(HANDOFF_DIR)/itp_shift_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_shift.sdc $(TIMING_MODEL_DEPS)
 	$(call timing_model,shift,$*)
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is linked with the abstract in a top session of its own
+readback = READBACK_LEF=$(1) READBACK_LIB=$(2) READBACK_MODE=$(3) READBACK_DIR=$(HANDOFF_WORK)/readback \
+           READBACK_REPORT=$(4) $(HANDOFF_CMD) -log $(basename $(4)).log flow/handoff_readback.tcl
+
+$(HANDOFF_WORK)/readback/itp_%.txt: $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp_%.lib flow/handoff_readback.tcl
+	mkdir -p $(@D)
+	$(call readback,$(HANDOFF_DIR)/itp.lef,$(HANDOFF_DIR)/itp_$*.lib,$(word 1,$(subst _, ,$*)),$@)
+
+# A view with one pin renamed must stop the read-back
+.PHONY: handoff-readback-fail
+
+handoff-readback-fail: $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp_func_SS.lib
+	mkdir -p $(CASES_DIR)
+	sed 's/pin("lu_cancel")/pin("lu_cancel_renamed")/' $(HANDOFF_DIR)/itp_func_SS.lib > $(CASES_DIR)/renamed_pin.lib
+	grep -q lu_cancel_renamed $(CASES_DIR)/renamed_pin.lib
+	if $(call readback,$(HANDOFF_DIR)/itp.lef,$(CASES_DIR)/renamed_pin.lib,func,$(CASES_DIR)/renamed_pin.txt); then \
+	  echo "read-back passed a view with a renamed pin"; exit 1; \
+	fi
+	grep "abstract pins have no pin" $(CASES_DIR)/renamed_pin.log
