@@ -100,9 +100,13 @@ foreach {check side groups} [list setup max $setup_paths hold min $hold_paths] {
     set end   [port_or_pin [get_property $path endpoint]]
     puts $summary [format "%-22s %-5s %-6s %9.1f  %s -> %s" $name $check $corner [get_property $path slack] $start $end]
     puts $details "==== $name, $check, $mode, $corner"
-    with_output_to_variable report {
-      report_checks -path_delay $side -from [get_property $path startpoint] -to [get_property $path endpoint] \
-        -format full_clock_expanded -digits 1 -fields {fanout}
+    # The report runs in a scope of its own, so its arguments are put in.
+    set report ""
+    set command [list report_checks -path_delay $side -through [get_property $path startpoint] \
+      -to [get_property $path endpoint] -format full_clock_expanded -digits 1 -fields {fanout}]
+    with_output_to_variable report $command
+    if {![string match "*slack*" $report]} {
+      error "no path report for $name in $mode at $corner"
     }
     puts $details $report
   }
