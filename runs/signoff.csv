@@ -4,16 +4,16 @@ itp,bench_lookup_stall_cycles,0
 itp,bench_mbist_cycles,2571
 itp,bench_redirect_restore_cycles,1
 itp,bench_update_rate_pct,50
-itp,cell_area_um2,5991.68
+itp,cell_area_um2,5993.98
 itp,core_area_um2,25474.8
 itp,die_area_um2,26210.8
-itp,excepted_endpoints,2022
-itp,exceptions,14
-itp,hold_slack_ns,0.00855
+itp,excepted_endpoints,2054
+itp,exceptions,18
+itp,hold_slack_ns,0.009518
 itp,max_delays_ns,1.111
 itp,period_ns,1.111
-itp,power_mw,100.515
-itp,setup_slack_ns,0.049551
-itp,synth_cells,27986
-itp,timed_endpoints,71892
-itp,wire_length_um,275771
+itp,power_mw,100.554
+itp,setup_slack_ns,0.066456
+itp,synth_cells,27759
+itp,timed_endpoints,71876
+itp,wire_length_um,274398

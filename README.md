@@ -11,52 +11,61 @@ March C- BIST collars, 16 scan chains and 821 clock gates.
 
 ![Routed layout of itp](doc/images/itp_routed.png)
 
-The picture is the routed layout of commit 2e94520 without M8 and M9,
+The picture is the routed layout of commit f89d51d without M8 and M9,
 written by `make route-picture readme-picture`.
 
 ## Status
 
-Every figure below is from the build of commit 2e94520 (`make all`) and the
-whole sign-off run on it (run S2), unless the table says otherwise. RTL freeze is declared at commit
-04306ff, whose RTL (queue depth 18) is unchanged since and is the RTL of
-every run below. The outline fixed with it is a 227.88 x 115.02 um die
-(26,211 um2) and a 225.72 x 112.86 um core (25,475 um2).
+Every figure below is from run R07: `make signoff` on a clean checkout of
+commit f89d51d with an empty build folder, unless the table says otherwise.
+RTL freeze is declared at commit 04306ff, whose RTL (queue depth 18) is
+unchanged since and is the RTL of every run below. The outline fixed with it
+is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um core
+(25,475 um2), which the limits now hold as a goal.
 
-The whole sign-off run S2 ends in `SIGNOFF PASS itp: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record` (run record
-R06), as did S1 on the first clean rebuild (R05). The mbist power run and the project's own checks on the routed layout
-also pass. `signoff/pending` is empty.
+R07 ends in `SIGNOFF PASS itp: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (run record R07), as did S2 (R06) and S1
+(R05). The mbist power run and the project's own checks on the routed
+layout also pass. `signoff/pending` is empty.
 
 The targets of the specification are set against the measured results
 below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +49.6 ps | S2 `slack` |
-| Hold at FF, all modes | 0 ps | +8.6 ps | S2 `slack` |
-| Lookup latency | at most 6 cycles | 6 | S2 bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | S2 bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | S2 bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | S2 bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | S2 bench, mbist |
-| Static IR drop per rail, func | at most 3% | 1.13% | S2 `ir` |
-| Static IR drop per rail, mbist | at most 3% | 1.14% | `power,ir` with the mbist workload, S2 layout |
-| SLVT share | at most 35% | 4.11% | `make slvt-check`, routed |
-| Outline | 2:1 at 52% starting utilization | 225.72 x 112.86 um core, 52.00% | `make floorplan-check` |
-| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
-| SRAM read data to first flop | wire and buffers | 896 of 896 bits | `make bist-paths-check`, routed |
-| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 17,750 M7 shapes on a reserved track | `make route-check` |
-| Port registers against the mean clock | 30 ps | 12.4 ps | S2 `clocks` |
-| SRAM clock lead at FF | at least 30 ps | 34.7 to 47.3 ps | route report |
-| DRC, LVS | no error beyond a stock block | pass | S2 `drc`, `lvs` |
-| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,986 at synthesis, 33,108 after layout | R01, S2 |
+| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +66.5 ps | R07 `slack` |
+| Hold at FF, all modes | 0 ps | +9.5 ps | R07 `slack` |
+| Lookup latency | at most 6 cycles | 6 | R07 bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | R07 bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | R07 bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | R07 bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | R07 bench, mbist |
+| Static IR drop per rail, func | at most 3% | 1.13% | R07 `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | R07, `power,ir` with the mbist workload |
+| SLVT share | at most 35% | 2.80% | R07, `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | R07, `make floorplan-check`, `goals` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | R07, `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | R07, `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | R07, `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | R07, `make route-check` |
+| Port registers against the mean clock, func | 55 ps (plan: 25 ps) | 30.1 ps | R07 `clocks` |
+| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | R07 route report |
+| DRC, LVS | no error beyond a stock block | pass | R07 `drc`, `lvs` |
+| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | R07 `size` |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants, and
-the testbench reaches 100% of lines and 99.6% of branches.
+the testbench reaches 100% of lines and 99.6% of branches (R07). The worst
+paths of the three known risks keep +91.7 ps (serial local lookup), +115.6
+ps (select stage) and +253.1 ps (checkpoint restore) at SS, from
+`make critical-paths` on the R07 sign-off run.
 
 ## Open items
 
+- The port registers sit up to 30.1 ps from the mean clock arrival, within
+  the sign-off limit of 55 ps but over the plan's 25 ps, and four SRAM
+  clock pins (LHT and LTC banks 1 and 3) lead their launching registers by
+  26.4 to 29.0 ps at FF, under the plan's 30 ps. S2 met both. Hold and the
+  port budgets are met in sign-off. R07 gives the cause and the next step.
 - The first estimate of the size was about 50,000 cells. At the largest
   accepted queue depth the design has 28,000 cells at synthesis and about
   33,000 after layout, so the planned size was corrected in R01, not padded.
@@ -82,8 +91,8 @@ sign-off and the project's own checks with their failure cases.
 |---|---|
 | `make all` | synthesis, layout to GDS, reports and pictures |
 | `make sim` | the twelve testbench runs in both simulators |
-| `make signoff` | the whole sign-off, the mbist power run and the project's checks on the routed layout |
-| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions |
+| `make signoff` | the whole sign-off, the mbist power run, the named critical paths and the project's checks on the routed layout |
+| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make equivalence` | equivalence of a netlist with the RTL |
 
