@@ -10,10 +10,11 @@ Tamalpais-ITP Integration Notes
 1 Block
 =======
 
-``itp`` is one flat hardened partition with no hardened block inside it. The
-16 SRAM macros are the kit's fakeram black boxes. The figures below are from
-the layout of commit 2e94520, signed off in every mode by run S2 (run record
-R06).
+``itp`` is one flat hardened partition with no hardened block inside it.
+Release 1.0 is the layout of commit f89d51d, signed off in every mode by
+run R07 on a clean checkout and by the release run R08. The 16 SRAM macros
+are the kit's fakeram black boxes, whose views are typical only. Every
+figure below is from R07 unless another run is named.
 
 .. table:: Outline
 
@@ -24,81 +25,210 @@ R06).
    Core                     225.720 x 112.860 um
    Starting utilization     52.00%
    Final utilization        57.23% without fill
+   Cells after layout       32,877 and 16 macros
    Signal layers            M1 to M7
    Supply pins              VDD and VSS straps on M9
-   Lookup pins              north edge, M5
-   Retire, redirect pins    south edge, M5
-   Control, scan, BIST pins west edge, M4
    ======================== ==========================
 
-2 M7 Tracks of the Top Level
+2 Pins
+======
+
+The pins are placed by interface, as below. Every pin of a group lies on
+its edge and layer in the routed layout (``make floorplan-check``).
+
+.. table:: Pins by edge
+
+   ======================= ====== ===== =====
+   Group                   Edge   Layer Pins
+   ======================= ====== ===== =====
+   clk, rst_n              north  M5    2
+   Lookup                  north  M5    189
+   Retire and redirect     south  M5    235
+   Control, scan and BIST  west   M4    116
+   VDD, VSS                top    M9    22 and 23 strap pins
+   ======================= ====== ===== =====
+
+3 M7 Tracks of the Top Level
 ============================
 
 The block keeps every third M7 track free of all its shapes, power included,
 for the core's fetch-to-decode and L2 buses. Counted from the block's left
-die edge, the reserved track centres lie at x = 0.016 + 0.192 k um. The top
-must place the block on a 0.192 um x step, and orient it R0 or MY with the
-step taken from the matching edge, so that these centres fall on its own
-M7 tracks. The abstract's M7 obstruction has a 0.096 um opening over each
-reserved track, and ``make lef-m7-check`` holds it to that.
+die edge, the reserved track centres lie at x = 0.016 + 0.192 k um, 1,187
+tracks across the die. The top must place the block on a 0.192 um x step,
+and orient it R0 or MY with the step taken from the matching edge, so that
+these centres fall on its own M7 tracks. The abstract's M7 obstruction has
+a 0.096 um opening over each reserved track. ``make lef-m7-check`` holds
+the abstract to that, and ``make route-check`` found none of the 17,735
+routed M7 shapes on a reserved track.
 
-3 Clocks and Resets
-===================
+4 Power
+=======
 
-``clk`` enters at the north centre. The tree reaches the registers with the
-mean latencies below (routed, all modes). The sign-off run gives a port skew
-of 12.4 ps, against its limit of 30 ps.
+The supply enters on the M9 straps, which run at a 10 um pitch and are the
+block's VDD and VSS pins. The grid continues on M8, on M7 in the block's
+own two tracks of three, on M6 and M5 over cells and macros, and on the M1
+and M2 rails.
+
+The table below gives the power and static drop of the sign-off runs at SS,
+with every M9 pin shape taken as an ideal supply.
+
+.. table:: Power and static IR drop
+
+   ================ ============ ============ ========================
+   Workload         Power        Macros       Static drop per rail
+   ================ ============ ============ ========================
+   func (workload)  100.6 mW     92.9 mW      1.13% (7.15 mV)
+   mbist (March C-) 99.1 mW      92.9 mW      1.14% (7.16 mV)
+   ================ ============ ============ ========================
+
+The block uses 1.14% of the 3% static drop budget. The drops of the levels
+add, so the top's grid must hold its own drop to the block's M9 pins within
+the remaining 1.86%. The macros' power is the figure given to the sign-off
+run per macro, since their views carry none, so these figures are
+estimates.
+
+5 Clocks
+========
+
+``clk`` enters at the north centre. ``cfg_clk`` enters on the west edge
+with the control port, and is replaced by ``clk`` through a test clock mux
+in test mode. The table
+below gives the mean clock arrival at the registers from the sign-off run,
+in every mode.
 
 .. table:: Clock latency at the registers
 
-   ====== ============= =================
-   Corner Mean (ps)     Range (ps)
-   ====== ============= =================
-   SS     268.7         187.6 to 276.7
-   TT     200.4         140.7 to 207.4
-   FF     163.7         115.2 to 170.6
-   ====== ============= =================
+   ====== ============== ==================
+   Corner clk mean (ps)  cfg_clk mean (ps)
+   ====== ============== ==================
+   SS     255.3          149.1
+   TT     188.6          111.2
+   FF     153.4          90.0
+   ====== ============== ==================
+
+The port budgets count from the mean arrival of ``clk``, so the top must
+launch and capture the block's port signals against that latency. The port
+registers sit within 30.1 ps of the mean, against the sign-off limit of
+55 ps. The SRAM clock pins hang on the register tree through buffers of
+their own, and lead the registers that drive their inputs by 26.4 to
+42.2 ps at FF, so that most of the macros' input hold is met by the lead.
 
 ``cfg_clk`` is asynchronous to ``clk``. The control-port handshake needs
-``clk`` at least twice as fast as ``cfg_clk`` and ``rst_n`` asserted for at
-least three ``cfg_clk`` cycles (interface specification, section 7.1).
-``test_mode`` and ``mbist_mode`` are static and change only while ``rst_n``
-is asserted.
+``clk`` at least twice as fast as ``cfg_clk`` (interface specification,
+section 7.1). Every path between the clocks is bounded to 1,111 ps by the
+block's constraints.
 
-4 Timing Views
-==============
+6 Resets
+========
 
-The port budgets of the specification count from the mean clock arrival at
-the block's registers. ``make handoff`` writes a Liberty model for each mode
-(func, mbist, shift) and corner (SS, TT, FF), each from a session with one
-corner loaded and from an SDC without driving cells, so the fast views carry
-fast clock-to-output delays. The models leave out exceptions given with
-``-through`` or ``-to``, so across the clk and cfg_clk crossings they are
-tighter than the block's SDC. Flat timing across a hierarchy does not apply,
-because the block holds no hardened level.
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. ``rst_n`` must stay asserted
+for at least three ``cfg_clk`` cycles. Each reset can be applied alone and
+in mid-traffic, as the reset_clk and reset_cfg runs of the testbench do.
 
-5 Power
-=======
+After ``rst_n`` rises in functional mode a clear engine writes zeros to
+every table row for 256 cycles. ``lu_req_ready`` and ``rt_ready`` stay low
+until it ends and rise no later than 270 cycles after the release (259 in
+the four-state reset run). A lookup or retire record presented in the first
+cycle of ready high is accepted and handled normally. The control port
+takes no request while either domain is in reset, and the first request
+after either reset completes normally once both are out of reset. A reset
+of ``cfg_clk`` alone leaves the predictor running (interface
+specification, sections 7.2 and 9).
 
-The functional workload of the testbench draws 100.5 mW at the sign-off
-corner, of which 92.9 mW is the macros' figure from the specification. The
-block's own static IR drop is 1.13% per rail in func and 1.14% in mbist,
-against the block limit of 3%, fed over its M9 pins. The largest drop sits at
-the chooser macros' VDD pins, whose supply reaches M8 through the one-track
-M7 straps. The drops of the levels add, so the top's grid must
-hold its own drop to the block pins within what remains of the chip budget.
+``test_mode`` and ``mbist_mode`` are static and change only while
+``rst_n`` is asserted. Leaving MBIST mode needs a reset, which clears the
+tables again.
 
-6 Test
+7 Scan
 ======
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk``
-with ``test_mode`` high. They hold 579 or 580 flops each, and chains of odd
-length invert, because the kit's scan flop has only an inverted output.
-``make handoff`` writes the chains as a STIL scan description. Four reset
-synchronizer flops have an asynchronous reset and no scan twin, and stay off
-the chains. Test mode bypasses them from the pins.
+With ``test_mode`` high the reset synchronizers are bypassed from the pins,
+the ``cfg_clk`` flops run on ``clk``, and all 16 chains shift on ``clk``
+while ``scan_en`` is high. ``scan_en`` also enables every clock gate.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The table below gives
+the chains. The kit's scan flop has only an inverted output, so a chain of
+odd length inverts.
 
-BIST is started by a register write in MBIST mode (interface specification,
-section 10). ``make handoff`` writes the BIST description with the register
-addresses and the 16 macro numbers. A run takes 2,571 cycles in the
-testbench.
+.. table:: Scan chains
+
+   ============================== ======= ==========
+   Chains                         Flops   Output
+   ============================== ======= ==========
+   0, 1, 3, 5, 7, 8, 10, 12, 14   579     inverted
+   2, 4, 6, 9, 11, 13, 15         580     true
+   ============================== ======= ==========
+
+The chains hold 9,271 flops. The four reset synchronizer flops have an
+asynchronous reset and no scan twin, and stay off the chains. The scan
+shift simulation on the routed netlist passes 644 bits through every chain.
+``make handoff`` writes the chains as a STIL scan description
+(``itp_scan.stil``). ``scan_out`` has no meaning outside test mode.
+
+8 Memory BIST
+=============
+
+BIST runs with ``mbist_mode`` high, which blocks lookups, retire records,
+cancels and redirects. A write of 1 to BIST_CONTROL starts March C- on all
+16 macros at once. The run takes 2,571 cycles of ``clk``. ``mbist_done``
+rises at its end and ``mbist_fail`` is the OR of the 16 fail flags. Each
+macro's fail flag and first failing row are read from BIST_RESULT_n
+(0x010 + n) through the control port, and BIST_STATUS holds all 16 flags
+(interface specification, sections 8 and 10). The mbist and mbist_fault
+runs pass on the RTL and on the synthesized and routed netlists. The
+mbist_fault run plants a stuck bit in every macro at its own row and reads
+each macro's result through the port. ``make handoff`` writes the BIST
+description (``itp_bist.txt``) with the register addresses, the macro
+numbers and the run length.
+
+9 Timing Views
+==============
+
+``make handoff`` writes the views below into ``build/handoff``, each from
+the routed layout.
+
+.. table:: Hand-off views
+
+   ========================= ==================================================
+   View                      Files
+   ========================= ==================================================
+   Layout                    itp.gds, itp.def
+   Netlist                   itp.v
+   Abstract                  itp.lef, with the reserved M7 tracks open
+   Liberty                   itp_MODE_CORNER.lib for func, mbist and shift at
+                             SS, TT and FF
+   Parasitics                itp_SS.spef, itp_TT.spef, itp_FF.spef
+   Constraints               itp_func.sdc, itp_mbist.sdc, itp_shift.sdc
+   Test                      itp_scan.stil, itp_bist.txt
+   Read-back                 readback.txt
+   ========================= ==================================================
+
+Each Liberty view comes from a session with only its corner loaded and from
+the mode's constraints without driving cells, so the fast views carry fast
+clock-to-output delays. No port path of any mode reaches an SRAM pin, so no
+arc rests on the macros' typical-only views, and each view's library
+comment says so. The views leave out exceptions given with ``-through`` or
+``-to``, so across the clk and cfg_clk crossings they are tighter than the
+block's constraints. The platform has one set of extraction rules, so the
+three parasitics files hold the same extraction.
+
+``make handoff`` also reads the abstract and every Liberty view back in a
+top session with the block as a macro, compares their pins and times every
+synchronous port (``readback.txt``). Flat timing across a hierarchy does not
+apply, because the block holds no hardened level.
+
+10 Known Limitations
+====================
+
+- A folding redirect to the open checkpoint entry with 31 entries live
+  leaves that entry open, so an older branch that holds it restores the
+  folded history (interface specification, section 4.4).
+- With retire offering a record every cycle, the update queue stays at
+  least half full and many lookups are displaced. The specification allows
+  it, at a cost in accuracy.
+- The port register offset (30.1 ps) and the lead of four SRAM clock pins
+  (26.4 to 29.0 ps) miss the plan's 25 ps and 30 ps. The sign-off limits,
+  the port budgets and hold are met.
+- The sign-off DRC ran on 56 of the die's 276 windows, and the macros are
+  black boxes with typical-only views, so their layout, power and timing
+  are not checked beyond their pins.

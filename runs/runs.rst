@@ -23,6 +23,7 @@ area is the standard-cell area.
    R05   9133db7  GDS, sign-off    +59.3     0      +9.3      0        0     5,939
    R06   2e94520  GDS, sign-off    +49.6     0      +8.6      0        0     5,992
    R07   f89d51d  GDS, sign-off    +66.5     0      +9.5      0        0     5,994
+   R08   f89d51d  release          +66.5     0      +9.5      0        0     5,994
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -40,5 +41,6 @@ Records:
 - `r05_signoff.rst`: clean rebuild and the whole sign-off
 - `r06_grid_density.rst`: denser upper straps for the static drop, sign-off S2
 - `r07_closure.rst`: narrowed exceptions, critical paths and the clean-checkout sign-off
+- `r08_release.rst`: release 1.0 sign-off, hand-off views and their read-back
 
 ``signoff.csv`` holds the figures of R07, written by ``signoff run --record``.

@@ -7,26 +7,38 @@ target cache indexed by the PC and the branch's own history, and a chooser of
 2-bit counters picks the provider. Retired branches train the four tables
 through an update queue, and redirects restore the path history from a
 32-entry checkpoint file. The block holds 16 single-port SRAM macros with
-March C- BIST collars, 16 scan chains and 821 clock gates.
+March C- BIST collars, 16 scan chains and 817 clock gates (R07).
 
 ![Routed layout of itp](doc/images/itp_routed.png)
 
 The picture is the routed layout of commit f89d51d without M8 and M9,
 written by `make route-picture readme-picture`.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit f89d51d, handed off with the views that
+`make handoff` builds (GDS, netlist, DEF, LEF abstract, Liberty per mode and
+corner, SPEF, SDC, STIL scan description, BIST description and their
+read-back in a top session). Its release commit adds the release record
+R08 and the integration notes to commit d73e08f, on which the release run
+ran, and changes no input of the layout or the sign-off.
+
+The release run (`signoff run signoff/itp.toml --release`, R08) ends in
+`SIGNOFF PASS itp: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with nothing open. The clean-checkout run R07 on f89d51d
+ends in `SIGNOFF PASS itp: 28 passed` (the same, with `record` not
+compared, since it wrote `runs/signoff.csv`). The mbist power run and the
+project's own checks on the routed layout pass, and `signoff/pending` is
+empty. Integration needs are in [doc/integration.rst](doc/integration.rst).
+
 ## Status
 
-Every figure below is from run R07: `make signoff` on a clean checkout of
-commit f89d51d with an empty build folder, unless the table says otherwise.
-RTL freeze is declared at commit 04306ff, whose RTL (queue depth 18) is
-unchanged since and is the RTL of every run below. The outline fixed with it
-is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um core
-(25,475 um2), which the limits now hold as a goal.
-
-R07 ends in `SIGNOFF PASS itp: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (run record R07), as did S2 (R06) and S1
-(R05). The mbist power run and the project's own checks on the routed
-layout also pass. `signoff/pending` is empty.
+Every figure below is from run R07, `make signoff` on a clean checkout of
+commit f89d51d with an empty build folder, and the release run R08 gave the
+same figures. RTL freeze is declared at commit 04306ff, whose RTL (queue
+depth 18) is unchanged since and is the RTL of every run below. The outline
+fixed with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x
+112.86 um core (25,475 um2), which the limits now hold as a goal.
 
 The targets of the specification are set against the measured results
 below.
