@@ -514,13 +514,14 @@ The grid is built from the layers below, with the supply pins on M9.
    M5    straps over cells                                0.12        5.4
    M5    straps over each macro, fed from its M4 bars     0.12        2.7
    M6    straps over cells and macros                     0.288       5.4
-   M7    VDD and VSS on the two kept tracks of one group  0.032       2.688
-   M8    straps                                           1.6         20
-   M9    straps and supply pins                           1.6         20
+   M7    VDD and VSS on the two kept tracks of one group  0.032       1.344
+   M8    straps                                           1.6         10
+   M9    straps and supply pins                           1.6         10
    ===== ================================================ =========== =========
 
-An M7 strap pair repeats every 14 track groups (14 x 0.192 um), so power takes
-2 of every 28 kept M7 tracks.
+An M7 strap pair repeats every 7 track groups (7 x 0.192 um), so power takes
+2 of every 14 kept M7 tracks. The M7, M8 and M9 pitches were halved after
+the first sign-off, whose static drop was 2.77% (run record R06).
 
 7.7 Power and IR budget
 -----------------------
