@@ -229,6 +229,7 @@ apply, because the block holds no hardened level.
 - The port register offset (30.1 ps) and the lead of four SRAM clock pins
   (26.4 to 29.0 ps) miss the plan's 25 ps and 30 ps. The sign-off limits,
   the port budgets and hold are met.
-- The sign-off DRC ran on 56 of the die's 276 windows, and the macros are
-  black boxes with typical-only views, so their layout, power and timing
-  are not checked beyond their pins.
+- The sign-off DRC ran on three draws of 56 of the die's 276 windows
+  (R08), so at least 108 windows are unchecked. The macros are black boxes
+  with typical-only views, so their layout, power and timing are not
+  checked beyond their pins.

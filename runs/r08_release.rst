@@ -110,7 +110,10 @@ with ``1 abstract pins have no pin ... lu_cancel``, as intended.
 =============
 
 - The DRC deck ran on 56 of the die's 276 windows in the release run, as
-  the sign-off command samples them.
+  the sign-off command samples them. Two further draws of 56 windows
+  (``--only drc --seed 2`` and ``--seed 3``) on the release layout also
+  passed. How far the three draws overlap was not measured, so at least
+  108 windows are unchecked.
 - The SRAM macros are black boxes: DRC and LVS take them as their LEF
   pins, and their timing and power rest on typical-only views and the
   power figures given to the sign-off run.

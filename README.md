@@ -82,9 +82,10 @@ ps (select stage) and +253.1 ps (checkpoint restore) at SS, from
   accepted queue depth the design has 28,000 cells at synthesis and about
   33,000 after layout, so the planned size was corrected in R01, not padded.
   The limits now give a ceiling of 56,000 cells, twice the corrected size.
-- The DRC deck ran on 56 of the die's 276 windows in each sign-off run, as
-  the sign-off command samples them. A second draw of 56 (`--seed 2`) on the
-  S1 layout also passed. The other windows are unchecked.
+- The DRC deck runs on 56 of the die's 276 windows in each sign-off run, as
+  the sign-off command samples them. Two further draws of 56 (`--seed 2`
+  and `--seed 3`) on the release layout also passed (R08). Their overlap
+  was not measured, so at least 108 windows are unchecked.
 - Two control mutants survive, and the testbench cannot see them at the
   ports (the starvation counter's reset value, and the control port's
   address register loading while the master holds the address).
