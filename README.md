@@ -45,25 +45,26 @@ below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +66.5 ps | R07 `slack` |
-| Hold at FF, all modes | 0 ps | +9.5 ps | R07 `slack` |
-| Lookup latency | at most 6 cycles | 6 | R07 bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | R07 bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | R07 bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | R07 bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | R07 bench, mbist |
-| Static IR drop per rail, func | at most 3% | 1.13% | R07 `ir` |
-| Static IR drop per rail, mbist | at most 3% | 1.14% | R07, `power,ir` with the mbist workload |
-| SLVT share | at most 35% | 2.80% | R07, `make slvt-check`, routed |
-| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | R07, `make floorplan-check`, `goals` |
-| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | R07, `make bist-paths-check`, routed |
-| SRAM read data to first flop | wire and buffers | 896 of 896 bits | R07, `make bist-paths-check`, routed |
-| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | R07, `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | R07, `make route-check` |
-| Port registers against the mean clock, func | 55 ps (plan: 25 ps) | 30.1 ps | R07 `clocks` |
-| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | R07 route report |
-| DRC, LVS | no error beyond a stock block | pass | R07 `drc`, `lvs` |
-| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | R07 `size` |
+| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +66.5 ps | R07 (f89d51d) `slack` |
+| Hold at FF, all modes | 0 ps | +9.5 ps | R07 (f89d51d) `slack` |
+| Lookup latency | at most 6 cycles | 6 | R07 (f89d51d) bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | R07 (f89d51d) bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | R07 (f89d51d) bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | R07 (f89d51d) bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | R07 (f89d51d) bench, mbist |
+| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists | R08 release run on f89d51d, `bench` and `gatesim`, mbist_fault |
+| Static IR drop per rail, func | at most 3% | 1.13% | R07 (f89d51d) `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | R07 (f89d51d), `power,ir` with the mbist workload |
+| SLVT share | at most 35% | 2.80% | R07 (f89d51d), `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | R07 (f89d51d), `make floorplan-check`, `goals` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | R07 (f89d51d), `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | R07 (f89d51d), `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | R07 (f89d51d), `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | R07 (f89d51d), `make route-check` |
+| Port registers against the mean clock, func | 55 ps (plan: 25 ps) | 30.1 ps | R07 (f89d51d) `clocks` |
+| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | R07 (f89d51d) route report |
+| DRC, LVS | no error beyond a stock block | pass | R07 (f89d51d) `drc`, `lvs` |
+| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | R07 (f89d51d) `size` |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants, and
 the testbench reaches 100% of lines and 99.6% of branches (R07). The worst
