@@ -3,9 +3,9 @@
 .. Narrowed exceptions and the clean-checkout sign-off
 .. ===========================================================================
 
-======================================
+========================================
 R07 Closure Sign-off on a Clean Checkout
-======================================
+========================================
 
 The limits gained the outline fixed at RTL freeze as a goal (die area 26,210
 to 26,212 um2) and a ceiling of 56,000 cells, twice the planned size of

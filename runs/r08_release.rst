@@ -50,7 +50,7 @@ failing row through the control port, and checks them.
 2 Hand-off views
 ================
 
-``make handoff`` ran on a clean clone of the release commit with an empty
+``make handoff`` ran on a clean clone of commit d73e08f with an empty
 build folder and took 7.0 minutes, synthesis and layout included. Its
 routed DEF and netlist are byte for byte those of R07. Its GDS has the same
 size, and its 1,476 differing bytes begin in the header's date fields. The
@@ -60,19 +60,20 @@ The table below lists the views that it built.
 
 .. table:: Views built
 
-   ======================= ======================================== ============
-   View                    File                                     Size
-   ======================= ======================================== ============
-   Layout                  itp.gds, itp.def                         71.0, 69.1 MB
-   Netlist                 itp.v                                    17.8 MB
-   Abstract                itp.lef (CLASS BLOCK, 227.88 x 115.02)   158 kB
-   Liberty                 itp_{func,mbist,shift}_{SS,TT,FF}.lib    1.3 MB each
-   Parasitics              itp_SS.spef, itp_TT.spef, itp_FF.spef    42.3 MB each
-   Constraints             itp_func.sdc, itp_mbist.sdc, itp_shift.sdc
-   Scan description        itp_scan.stil                            434 kB
-   BIST description        itp_bist.txt                             3.3 kB
-   Read-back               readback.txt
-   ======================= ======================================== ============
+   ================= ============================================ ==============
+   View              File                                         Size
+   ================= ============================================ ==============
+   Layout            itp.gds, itp.def                             71.0, 69.1 MB
+   Netlist           itp.v                                        17.8 MB
+   Abstract          itp.lef (CLASS BLOCK, 227.88 x 115.02 um)    158 kB
+   Liberty           itp_{func,mbist,shift}_{SS,TT,FF}.lib        1.3 MB each
+   Parasitics        itp_SS.spef, itp_TT.spef, itp_FF.spef        42.3 MB each
+   Constraints       itp_func.sdc, itp_mbist.sdc, itp_shift.sdc   10.4, 10.4,
+                                                                  3.7 kB
+   Scan description  itp_scan.stil                                434 kB
+   BIST description  itp_bist.txt                                 3.3 kB
+   Read-back         readback.txt                                 2.3 kB
+   ================= ============================================ ==============
 
 Each Liberty view states in its library comment that no port path passes
 an SRAM macro, from a count of the port paths into and out of the macros in
