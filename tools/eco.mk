@@ -1,0 +1,42 @@
+# ==============================================================================
+# eco.mk
+# Synthesis and layout steps of the release 1.1 ECO
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied $(ECO_DESIGN) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl \
+	    DESIGN_JSON=$(ECO_DESIGN) \
+	    SDC=$(SYNTH_SDC) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    OUT_DIR=$(ECO_SYNTH_DIR) \
+	    UPDATE_QUEUE_DEPTH=$(UPDATE_QUEUE_DEPTH) \
+	    THREADS=$(THREADS) \
+	    2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/itp.cells.rpt
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout of the patch on the routed 1.0 database
+# ------------------------------------------------------------------------------
+
+ECO_PNR_ENV  = PNR_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_START_DB=$(PNR_DIR)/final.odb \
+               ECO_EDITS=$(ECO_PATCH_DIR)/edits.tcl PNR_SDC_FUNC=$(PNR_SDC_FUNC) PNR_HOOKS=$(PNR_HOOKS)
+
+$(ECO_PNR_DIR)/1_eco_route.odb: $(PNR_DIR)/final.odb $(ECO_PATCH_DIR)/edits.tcl flow/eco_apply.tcl \
+    $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
+	mkdir -p $(ECO_PNR_DIR)/logs
+	$(ECO_PNR_ENV) $(PNR_CMD) -log $(ECO_PNR_DIR)/logs/1_eco_route.log flow/eco_apply.tcl
+
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/1_eco_route.odb flow/finish.tcl $(ROUTE_COMMON)
+	PNR_DIR=$(ECO_PNR_DIR) PNR_ROUTED=1_eco_route PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_CMD) -log $(ECO_PNR_DIR)/logs/2_finish.log flow/finish.tcl
+
+$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
+
+eco-route: $(ECO_PNR_DIR)/final.odb
