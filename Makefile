@@ -34,6 +34,8 @@ include tools/checks_sim.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def

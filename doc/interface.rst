@@ -165,7 +165,7 @@ A lookup with PC ``pc`` and path history ``g`` is answered as follows.
 5. If both caches hit, the counter picks the provider. If one hits, it is
    the provider. If neither hits, the response is a miss.
 6. The response is a hit when a provider exists and the checkpoint file has
-   fewer than 31 live entries (section 4). Otherwise it is a miss.
+   fewer than 30 live entries (section 4). Otherwise it is a miss.
 
 A table answers as a miss, and the chooser as weakly global, when the lookup
 enable is off (section 8) and when an update has displaced the lookup from
@@ -206,11 +206,17 @@ The 40-bit path history folds in the target ``t`` of each hit::
 
    g' = {g[35:0], 4'b0000} ^ {32'h0, th(t)}
 
-The checkpoint file has 32 entries of 40 bits with a head pointer and an
-allocation pointer. The entries from the head up to but not including the
-allocation pointer are live. The entry at the allocation pointer is the open
-entry, and it always holds the current history. After a clk-domain reset the
-history is 0, both pointers are 0 and no entry is live.
+The checkpoint file has 32 entries of 40 bits with a head pointer ``h`` and
+an allocation pointer ``a``. The entries from the head up to but not
+including the allocation pointer are live, so (a - h) mod 32 entries are
+live. The entry at the allocation pointer is the open entry, and it always
+holds the current history. A hit therefore leaves the history before its
+target in the entry it takes, and a folding redirect leaves the folded
+history in the entry it opens. After a clk-domain reset the history is 0,
+both pointers are 0 and no entry is live, so entry 0 is open and holds 0.
+
+This section describes release 1.1. Section 4.6 lists how release 1.0
+differs.
 
 4.2 Responses
 -------------
@@ -219,8 +225,13 @@ A response on the pins in cycle r carries the index of the open entry in
 ``lu_rsp_ckpt``. A hit takes that entry: at the end of cycle r the allocation
 pointer advances by one and the target folds into the history. A lookup
 accepted in cycle r or later therefore hashes with that target folded in.
-When 31 entries are live, a lookup that would hit is returned as a miss,
-takes nothing and is counted, so the open entry is always free.
+
+When 30 or more entries are live, a lookup that would hit is returned as a
+miss and takes nothing. The count uses both pointers as they stand after
+every update at the end of cycle r-1. A retire record accepted in cycle r-1
+moves the head only at the end of cycle r (section 4.5) and is not counted.
+Hits thus never make more than 30 entries live, and the open entry and the
+one after it are free for one folding redirect.
 
 4.3 Cancel
 ----------
@@ -231,14 +242,14 @@ was on the pins in cycle c-1. The block then acts in cycle c+1:
 - Every lookup accepted before cycle c is cancelled. It returns no response
   from cycle c+1 on, takes no checkpoint and folds nothing. The lookup
   accepted in cycle c, together with the cancel, is kept.
-- The history and the allocation pointer return to their values after the
-  response of cycle c-1 acted, which undoes whatever the response of cycle c
-  did. Fetch discards the response that is on the pins in cycle c.
+- The cancel undoes only the response on the pins in cycle c, which fetch
+  discards. At the end of cycle c+1 the history and the allocation pointer
+  are what they would have been had that response been a miss.
 - The lookup accepted in cycle c hashes with the restored history.
 
-A cancel in a cycle that does not follow a hit response restores nothing new
-and still cancels the older lookups. Cancels in consecutive cycles are each
-applied.
+A cancel in a cycle whose response is not a hit restores nothing and still
+cancels the older lookups. Cancels in consecutive cycles are each applied,
+and the second never brings back a hit that the first undid.
 
 4.4 Redirect
 ------------
@@ -254,30 +265,50 @@ cycle r+1:
   pointer becomes ``k``. Entry ``k`` is open again and every younger entry is
   freed.
 - With ``redir_fold`` the history becomes entry ``k`` folded with
-  ``redir_target``, entry ``k`` stays unchanged and live, and the allocation
-  pointer becomes ``k+1``. This keeps the checkpoint of an older branch that
-  also holds ``k``. When opening ``k+1`` would make 32 entries live, entry
-  ``k`` stays open instead, and an older branch holding ``k`` then restores
-  the folded history.
+  ``redir_target``, entry ``k`` keeps its contents and is live, and the
+  allocation pointer becomes ``k+1``. This keeps the checkpoint of an older
+  branch that also holds ``k``.
 
-A redirect that names an entry neither live nor open still cancels every
-lookup accepted in cycle r or earlier, restores nothing and is counted as
-stale. When a redirect and a cancel act in the same cycle, the redirect
-alone takes effect, and the cancel is still counted. A cancel in the cycle
-after a redirect returns to the state that the redirect left. Redirects in consecutive cycles act in order, and the
-second is judged against the state that the first left.
+A folding redirect never changes entry ``k``. The entry after ``k`` is the
+head only when ``k`` is open and 31 entries are live. Hits never reach 31
+live entries, so only a fold on the open entry of a file with 30 live
+entries leaves that state. A fold in that state is dropped: the history and
+the allocation pointer stay as they are, entry ``k`` stays open, and the
+redirect is counted in CKPT_FULL as well as in REDIRECTS. The head is judged
+as it stands in cycle r+1, before any head move of that cycle, because a
+redirect acts ahead of a retire (section 4.5).
+
+A redirect that names an entry neither live nor open cancels every lookup
+accepted in cycle r or earlier, restores nothing and is counted in
+STALE_REDIRECTS. When a redirect and a cancel act in the same cycle, the
+redirect alone takes effect, stale or not, and the cancel is still counted in
+CANCELS. A stale redirect therefore also drops the restore of a cancel beside
+it. A cancel in the cycle after a redirect returns to the state that the
+redirect left. Redirects in consecutive cycles act in order, and the second
+is judged against the state that the first left.
 
 4.5 Retire
 ----------
 
 Each accepted retire record frees checkpoints by its metadata. The new head
-is ``ckpt+1`` when ``ckpt_taken`` is set and ``ckpt`` otherwise. The head
-moves there only when that lies between the current head and the allocation
-pointer after any redirect or cancel of the same cycle (modulo 32). Otherwise
-it stays. A record accepted in cycle a moves the head at the end of cycle
-a+1, and the 31-entry rule for a response on the pins in cycle r counts the
-entries live after the events of cycle r-1. Because retire is in program order, this frees every entry of an
-older branch, including entries taken by hits that a redirect later squashed.
+``n`` is ``ckpt+1`` when ``ckpt_taken`` is set and ``ckpt`` otherwise. A
+record accepted in cycle a moves the head at the end of cycle a+1, and only
+when (n - h) mod 32 <= (a' - h) mod 32, where ``a'`` is the allocation
+pointer after any redirect or cancel acting in cycle a+1 but before a hit of
+that cycle. Otherwise the head stays. With 31 live entries every value
+passes. Because retire is in program order, this frees every entry of an
+older branch, including entries taken by hits that a redirect later
+squashed.
+
+4.6 Release 1.0
+---------------
+
+Release 1.0 returned a hit as a miss only with 31 live entries. A folding
+redirect on the open entry with 31 live entries then left entry ``k`` open
+with the folded history, so an older branch that held ``k`` later restored
+the folded history in place of its own. Its CKPT_FULL counted only the hits
+returned as a miss. The rule of release 1.1 costs one checkpoint for hits
+(30 in place of 31). The rest of this section is the same in both releases.
 
 5 Retire and Training
 =====================
@@ -385,7 +416,8 @@ The outcomes where two requests can meet are collected below.
    Two redirects, consecutive cycles      In order
    Cancel and the lookup beside it        The lookup is kept and uses the restored history
    Retire and redirect, same cycle        Redirect first, then the head moves if still in range
-   Hit with 31 live entries               Returned as a miss, counted
+   Hit with 30 or more live entries       Returned as a miss, counted in CKPT_FULL
+   Fold on the open entry, 31 live        Fold dropped, entry k stays open, counted in CKPT_FULL
    Lookup during reset, clear or MBIST    Dropped (ready low)
    Control request during either reset   Not accepted
    ====================================== ==========================================================
@@ -476,13 +508,17 @@ cleared by a write of any value.
    0x026   REDIRECTS         RC     valid redirects
    0x027   STALE_REDIRECTS   RC     redirects to an entry neither live nor open
    0x028   DISPLACED         RC     responses that any table answered as displaced
-   0x029   CKPT_FULL         RC     hits returned as a miss with 31 live entries
+   0x029   CKPT_FULL         RC     hits returned as a miss with 30 or more live entries, and
+                                    folding redirects whose fold was dropped (section 4.4)
    0x02A   CANCELS           RC     cancels accepted
    ======= ================= ====== ================================================================
 
 Macro n of the BIST registers is GTC bank n for n = 0 to 3, LTC bank n-4 for
 4 to 7, LHT bank n-8 for 8 to 11 and chooser bank n-12 for 12 to 15. Counters
-of responses count only responses on the pins with ``lu_rsp_valid`` high.
+of responses count only responses on the pins with ``lu_rsp_valid`` high,
+including one that fetch then discards with a cancel. A dropped fold counts
+in the cycle that its redirect acts, which has no valid response, so
+CKPT_FULL steps by at most one in a cycle.
 Cancels and redirects count only while ``lu_req_ready`` is high.
 
 9 Resets and Table Clear
