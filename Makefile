@@ -66,6 +66,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	    --out build/signoff-mbist-ir -j $(THREADS)
 	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
 	$(MAKE) routed-checks routed-checks-fail
+	$(MAKE) eco-signoff
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -73,14 +74,20 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session
+# Views of release 1.0 in build/handoff, then those of release 1.1 in
+# build/handoff-1.1, which a second make builds with these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+	$(MAKE) eco-handoff
+endif
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks and the layout run side by side (make -j2 ci)
-ci: ci-function ci-layout
+# The function checks, the layout and the 1.1 bench run side by side
+# (make -j3 ci)
+ci: ci-function ci-layout eco-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -92,4 +99,5 @@ ci-layout:
 	$(MAKE) project-checks project-checks-fail
 
 clean:
-	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early
+	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early \
+	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir

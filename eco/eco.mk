@@ -88,7 +88,71 @@ $(ECO_PATCH_DIR)/edits.tcl: $(PNR_DIR)/final.def $(ECO_SYNTH_NETLIST) flow/eco_p
 	    --summary $(ECO_PATCH_DIR)/summary.json
 	mv $@.new $@
 
-$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/gds.py
-	$(GDS_PYTHON) flow/gds.py --def $< --out $@
+# ------------------------------------------------------------------------------
+# Views, sign-off and hand-off of the ECO layout
+# ------------------------------------------------------------------------------
 
-eco-gds: $(ECO_PNR_DIR)/final.gds
+# The 1.0 rules build the GDS, picture, reports and views of the ECO layout
+# in a second make, which takes the ECO database as it stands.
+ECO_HANDOFF_DIR := build/handoff-1.1
+ECO_SIGNOFF_RUN := build/signoff/itp-1.1
+ECO_SUBMAKE      = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
+                   PNR_DIR=$(ECO_PNR_DIR) -o $(ECO_PNR_DIR)/final.odb
+
+.PHONY: eco-layout eco-signoff eco-checks eco-handoff eco-ci
+
+eco-layout: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/scan_chains.tsv
+	$(ECO_SUBMAKE) gds route-picture route-reports
+
+# The ECO adds no register and leaves every scan pin on its net, so the
+# chains are those of 1.0. The scan shift check runs them on the ECO netlist.
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+$(ECO_PNR_DIR)/scan_chains.tsv: $(PNR_DIR)/scan_chains.tsv
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+eco-signoff: eco-layout $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
+	    --out build/signoff-eco-mbist-ir -j $(THREADS)
+	$(ECO_SUBMAKE) critical-paths SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CRITICAL_THREADS=$(THREADS)
+	$(MAKE) eco-checks
+
+# The project's own layout checks on the ECO layout. Their failure cases run
+# on 1.0, since the scripts are the same.
+eco-checks: eco-layout
+	$(PYTHON3) checks/floorplan_check.py --floorplan $(PNR_DIR)/1_floorplan.def --routed $(ECO_PNR_DIR)/final.def
+	$(MAKE) scan-shift-check slvt-check bist-paths-check \
+	    CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
+	    CHECKS_DIR=$(ECO_DIR)/checks SCAN_SHIFT_DIR=$(ECO_DIR)/checks/scan_shift
+	$(MAKE) reset-x-check RESET_X_RTL="$(ECO_RTL_FILES)" RESET_X_DIR=$(ECO_DIR)/checks/reset_x
+
+# Views of release 1.1 beside those of 1.0. The abstract must keep the pins
+# and outline of 1.0.
+eco-handoff: eco-layout
+	$(ECO_SUBMAKE) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_DIR)/h \
+	    SIM_DIR=$(ECO_DIR)/tb SIM_FILES="$(ECO_SIM_FILES)" CASES_DIR=$(ECO_DIR)/checks/tests
+	$(MAKE) $(HANDOFF_DIR)/itp.lef
+	$(PYTHON3) checks/abstract_compare.py --reference $(HANDOFF_DIR)/itp.lef --candidate $(ECO_HANDOFF_DIR)/itp.lef
+	$(MAKE) abstract-compare-fail
+
+# The 1.1 abstract with one lookup pin moved by one M5 track must fail
+.PHONY: abstract-compare-fail
+
+abstract-compare-fail:
+	mkdir -p $(ECO_DIR)/checks/tests
+	$(PYTHON3) tests/cases/shift_lef_pin.py $(ECO_HANDOFF_DIR)/itp.lef $(ECO_DIR)/checks/tests/shifted_pin.lef lu_cancel
+	if $(PYTHON3) checks/abstract_compare.py --reference $(HANDOFF_DIR)/itp.lef \
+	    --candidate $(ECO_DIR)/checks/tests/shifted_pin.lef > $(ECO_DIR)/checks/tests/shifted_pin.txt; then \
+	  echo "abstract check passed a moved pin"; exit 1; \
+	fi
+	grep -x "FAIL abstract: pins with other shapes or attributes: lu_cancel" $(ECO_DIR)/checks/tests/shifted_pin.txt
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+eco-ci: $(ECO_SRC)/applied
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-eco-ci -j $(THREADS)
+	$(MAKE) eco-bench-on-1.0
