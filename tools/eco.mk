@@ -25,6 +25,10 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Layout of the patch on the routed 1.0 database
 # ------------------------------------------------------------------------------
 
+# The second make that builds the views of the ECO layout names it as its
+# layout folder, and must not see these rules.
+ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+
 ECO_PNR_ENV  = PNR_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_START_DB=$(PNR_DIR)/final.odb \
                ECO_EDITS=$(ECO_PATCH_DIR)/edits.tcl PNR_SDC_FUNC=$(PNR_SDC_FUNC) PNR_HOOKS=$(PNR_HOOKS)
 
@@ -40,3 +44,5 @@ $(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/1_eco_route.odb flow/finish.tcl $(ROUTE
 $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
 
 eco-route: $(ECO_PNR_DIR)/final.odb
+
+endif
