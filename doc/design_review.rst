@@ -181,11 +181,14 @@ plan, and the specification now settles it.
        folded history, so a later redirect of the older branch restored the
        wrong history.
      - serious
-     - A folding redirect keeps entry k and opens k+1 (4.4). When 31 entries
-       are live, k stays open and an older branch holding k still restores
-       the folded history. This residual case is a known limitation, because
-       it needs a full checkpoint file and costs prediction accuracy only.
-     - redirect run
+     - A folding redirect keeps entry k and opens k+1 (4.4). In release 1.0,
+       with 31 entries live, k stayed open and an older branch holding k
+       still restored the folded history. Release 1.1 returns hits as misses
+       from 30 live entries, so the entry after the open one is free for a
+       fold, and drops a fold that finds no free entry, so no fold changes
+       entry k (4.2, 4.4, section 5 below).
+     - redirect run; checkpoints run of the 1.1 testbench, which fails on
+       the 1.0 RTL
    * - With every lookup in one bank, each update access waited out the
        8-cycle limit, and the update rate fell below one record every two
        cycles.
@@ -253,3 +256,86 @@ test.
        as fast as ``cfg_clk`` (it is nine times) and ``rst_n`` asserted for at
        least three ``cfg_clk`` cycles (7.1).
      - control-port model
+
+5 Review of the Release 1.1 Checkpoint Rule
+===========================================
+
+The checkpoint rule of release 1.1 (interface specification, section 4)
+changes the architecture of the history unit, so it was reviewed in the same
+way. One review that had no part in the change was given the requirements,
+the plan and the proposed rule, and worked through it the full checkpoint
+file with two folds and the restores of every older branch, fold and
+non-fold redirects in consecutive cycles, redirects beside cancels, stale
+entries, retires at 29, 30 and 31 live entries, and a clk-domain reset in
+mid-traffic. It found no wrong restore and no broken invariant. The rule
+left the points below open, each of which two readers would implement
+differently. Each was settled in the text, and the RTL already behaved as
+settled. The directed cases named below check each outcome at the ports
+exactly, and those marked so fail on the 1.0 RTL.
+
+.. list-table:: Review of the 1.1 rule
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - A stale redirect acts in the cycle of a cancel. The rule let the
+       redirect alone act, while the plan ignored a stale redirect, so one
+       reading keeps the target that fetch discarded and the other restores.
+     - minor
+     - Kept as in 1.0, since every other rule of section 4 stays: the
+       redirect acts alone, stale or not, and the cancel is still counted
+       (4.4).
+     - cancel run (valid and stale redirect beside a cancel, history,
+       pointers and counters)
+   * - A retire record accepted in cycle r-1 moves the head at the end of
+       cycle r. The 30-entry rule for the response of cycle r could count it
+       or not, which changes ``lu_rsp_hit`` at 30 live entries.
+     - minor
+     - The count uses the pointers after every update at the end of cycle
+       r-1, and that record is not counted (4.2).
+     - checkpoints run (records in r-1 and r-2 at 30 live), fails on 1.0
+   * - With the allocation pointer outside the retire window, the head could
+       never reach it and the file would never drain.
+     - minor
+     - The window is (n - h) mod 32 <= (a' - h) mod 32, with the
+       allocation pointer inside it (4.5).
+     - checkpoints run (head wraps through the file), random runs
+   * - The rule did not say which events write the open entry. A design
+       that writes entries only on hits restores stale contents after two
+       folds in consecutive cycles, or after a redirect to entry 0 just
+       after a reset.
+     - minor
+     - The open entry always holds the current history, so a fold leaves
+       the folded history in the entry it opens and a reset leaves 0 in
+       entry 0 (4.1).
+     - redirect run (consecutive folds, redirects to entry 0 after a reset)
+   * - CKPT_FULL could count a would-hit response when it is decided or
+       when it is on the pins, and with or without a cancel that discards
+       it, so a dropped fold and a response could fall in one cycle.
+     - minor
+     - A response counts when it is on the pins with ``lu_rsp_valid`` high,
+       even if fetch cancels it, and a dropped fold counts when its
+       redirect acts, which has no valid response (4.4, 8).
+     - checkpoints run (miss at 30 live beside a cancel), fails on 1.0
+   * - Read literally, a second cancel in the next cycle restores the values
+       after the response that the first cancel undid.
+     - minor
+     - A cancel undoes only the response on the pins in its own cycle
+       (4.3).
+     - cancel run (consecutive cancels after a hit)
+   * - The rule did not say whether a retire in the cycle of a fold on the
+       open entry counts toward the free entry that the fold needs.
+     - minor
+     - The head is judged before any head move of that cycle, because a
+       redirect acts ahead of a retire (4.4).
+     - checkpoints run (records in the cycle of the fold and the cycle
+       before)
+   * - "Entry k stays unchanged and live" was wrong when k was open, and
+       "free for a folding redirect" held for one fold only.
+     - minor
+     - Reworded: entry k keeps its contents and is live, and the two free
+       entries serve one folding redirect (4.2, 4.4).
+     - none needed
