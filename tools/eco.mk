@@ -7,7 +7,9 @@
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
 
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied $(ECO_DESIGN) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+# A change of the testbench patch alone leaves the netlist as it is.
+$(ECO_SYNTH_NETLIST): eco/rtl.patch $(wildcard rtl/*.sv) $(ECO_DESIGN) $(wildcard constraints/*.sdc) tools/synth.tcl \
+    $(SYNTH_DIR)/settings.txt | $(ECO_SRC)/applied
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl \
 	    DESIGN_JSON=$(ECO_DESIGN) \
