@@ -68,7 +68,7 @@ diff -ru a/rtl/itp_history.sv b/rtl/itp_history.sv
      // ------------------------------------------------------------------------
      // Next history and allocation pointer
      // ------------------------------------------------------------------------
-@@ -190,10 +194,10 @@
+@@ -190,24 +194,43 @@
      // The response registered this cycle is on the pins next cycle, so its
      // hit depends on the pointers as they will be then. The flag is on the L6
      // select path, so it is formed for each outcome of this cycle in parallel
@@ -76,36 +76,54 @@ diff -ru a/rtl/itp_history.sv b/rtl/itp_history.sv
 -    // behind the head, the window is full, and only a retire that moves the
 -    // head can free an entry. After a take, entry alloc+1 is the one slot
 -    // outside the window.
+-    logic retire_frees;
+-    logic hold_full;
+-    logic take_full;
+-    logic restore_full;
+-    logic redirect_full;
 +    // and the restore only selects one. The file is full with 30 or 31 live
 +    // entries. A retire frees entries only when its head lies inside the
 +    // window, which leaves out the one or two entries behind the head. From
 +    // 31 live entries a retire that frees one entry leaves the file full.
-     logic retire_frees;
-     logic hold_full;
-     logic take_full;
-@@ -202,12 +206,20 @@
++    // Each outcome compares the gaps from its allocation pointer to the head
++    // and to the retire head, so one subtractor serves all of its terms.
++    logic       retire_frees;
++    logic [4:0] hold_gap;
++    logic [4:0] hold_retire;
++    logic [4:0] restore_gap;
++    logic [4:0] restore_retire;
++    logic [4:0] redirect_gap;
++    logic [4:0] redirect_retire;
++    logic       hold_full;
++    logic       take_full;
++    logic       restore_full;
++    logic       redirect_full;
  
      assign retire_frees = retire_q & (retire_head_q != head);
  
 -    assign hold_full     = (alloc + 5'd1 == head) & ~retire_frees;
 -    assign take_full     = (alloc + 5'd2 == head) & ~(retire_frees & (retire_head_q != alloc + 5'd1));
 -    assign restore_full  = (restore_alloc + 5'd1 == head) & ~retire_frees;
-+    assign hold_full     = ((alloc + 5'd1 == head) & ~(retire_frees & (retire_head_q != alloc + 5'd2)))
-+                         | ((alloc + 5'd2 == head) & ~(retire_frees & (retire_head_q != alloc + 5'd1)));
-+    assign take_full     = (alloc + 5'd3 == head)
-+                         & ~(retire_frees & (retire_head_q != alloc + 5'd1) & (retire_head_q != alloc + 5'd2));
-+    assign restore_full  = ((restore_alloc + 5'd1 == head) & ~(retire_frees & (retire_head_q != restore_alloc + 5'd2)))
-+                         | ((restore_alloc + 5'd2 == head) & ~(retire_frees & (retire_head_q != restore_alloc + 5'd1)));
-     assign redirect_full = ((redirect_ckpt_q + 5'd1 == head)
+-    assign redirect_full = ((redirect_ckpt_q + 5'd1 == head)
 -                            | (redirect_fold_q & (redirect_ckpt_q + 5'd2 == head)))
 -                         & ~retire_frees;
-+                            & ~(retire_frees & (retire_head_q != redirect_ckpt_q + 5'd2)))
-+                         | ((redirect_ckpt_q + 5'd2 == head) & ~redirect_fold_q
-+                            & ~(retire_frees & (retire_head_q != redirect_ckpt_q + 5'd1)))
-+                         | ((redirect_ckpt_q + 5'd2 == head) & redirect_fold_q
-+                            & ~(retire_frees & (retire_head_q != redirect_ckpt_q + 5'd3)))
-+                         | ((redirect_ckpt_q + 5'd3 == head) & redirect_fold_q
-+                            & ~(retire_frees & (retire_head_q != redirect_ckpt_q + 5'd2)));
++    assign hold_gap        = head - alloc;
++    assign hold_retire     = retire_head_q - alloc;
++    assign restore_gap     = head - restore_alloc;
++    assign restore_retire  = retire_head_q - restore_alloc;
++    assign redirect_gap    = head - redirect_ckpt_q;
++    assign redirect_retire = retire_head_q - redirect_ckpt_q;
++
++    assign hold_full     = ((hold_gap == 5'd1) & ~(retire_frees & (hold_retire != 5'd2)))
++                         | ((hold_gap == 5'd2) & ~(retire_frees & (hold_retire != 5'd1)));
++    assign take_full     = (hold_gap == 5'd3)
++                         & ~(retire_frees & (hold_retire != 5'd1) & (hold_retire != 5'd2));
++    assign restore_full  = ((restore_gap == 5'd1) & ~(retire_frees & (restore_retire != 5'd2)))
++                         | ((restore_gap == 5'd2) & ~(retire_frees & (restore_retire != 5'd1)));
++    assign redirect_full = ((redirect_gap == 5'd1) & ~(retire_frees & (redirect_retire != 5'd2)))
++                         | ((redirect_gap == 5'd2) & ~redirect_fold_q & ~(retire_frees & (redirect_retire != 5'd1)))
++                         | ((redirect_gap == 5'd2) & redirect_fold_q & ~(retire_frees & (redirect_retire != 5'd3)))
++                         | ((redirect_gap == 5'd3) & redirect_fold_q & ~(retire_frees & (redirect_retire != 5'd2)));
  
      always_comb begin
          if (redirect_valid) begin

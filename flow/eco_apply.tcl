@@ -112,7 +112,6 @@ if {$placed != [llength $new_cells]} {
 
 lock_start_cells $block $start_cells
 detailed_placement
-unlock_start_cells $block $start_cells
 check_placement -verbose
 global_route -end_incremental
 
@@ -125,21 +124,25 @@ report_slack
 # ----------------------------------------------------------------------------
 
 # The patch is copied from synthesis unsized, so its paths are repaired on
-# global-route parasitics, as the first layout's were. Start cells are held
-# against resizing, so that the repair sizes and buffers only the patch.
+# global-route parasitics, as the first layout's were. Start cells stay
+# locked. The first pass only swaps cells for others of the same footprint
+# (another threshold voltage), which needs no new place or route. The
+# second holds the start cells, so that it sizes, buffers and moves only the
+# patch. Neither changes the clock tree.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_remap -skip_cell_moves -skip_last_gasp
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
-lock_start_cells $block $start_cells
 detailed_placement
 unlock_start_cells $block $start_cells
 check_placement -verbose

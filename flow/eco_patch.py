@@ -1316,6 +1316,17 @@ def main():
     # A substitution that the proofs refute is barred, and the patch is
     # built again from the start netlist.
     pristine = {name: [cell_name, dict(pins)] for name, (cell_name, pins) in old.insts.items()}
+
+    # Cells that already drive nothing, such as the buffers of unread input
+    # ports, are not the patch's to remove.
+    unloaded = set()
+    for name, (cell_name, pins) in old.insts.items():
+        cell = cells.get(cell_name)
+        if cell is None:
+            continue
+        outputs = [net for pin, net in pins.items() if cell["pins"].get(pin) == "output"]
+        if outputs and all(net is None or not old.loads.get(net) for net in outputs):
+            unloaded.add(name)
     barred = set()
     for attempt in range(6):
         old.insts = {name: [cell_name, dict(pins)] for name, (cell_name, pins) in pristine.items()}
@@ -1384,7 +1395,7 @@ def main():
                 outputs = [net for pin, net in pins.items() if cell["pins"].get(pin) == "output"]
                 if not outputs:
                     continue
-                if all(net is None or not old.loads.get(net) for net in outputs):
+                if name not in unloaded and all(net is None or not old.loads.get(net) for net in outputs):
                     dead.append(name)
             if not dead:
                 break
