@@ -248,4 +248,4 @@ max    = 2304
 # fail the directed cases of the checkpoints run.
 [[fault]]
 patch = "tests/faults/fold_on_full_file.patch"
-fails = "bench:test=checkpoints"
+fails = "bench:run/test=checkpoints"
