@@ -39,7 +39,10 @@ $(ECO_PNR_DIR)/1_eco_route.odb: $(PNR_DIR)/final.odb $(ECO_PATCH_DIR)/edits.tcl 
 	mkdir -p $(ECO_PNR_DIR)/logs
 	$(ECO_PNR_ENV) $(PNR_CMD) -log $(ECO_PNR_DIR)/logs/1_eco_route.log flow/eco_apply.tcl
 
+# The second make takes this database as given, so the reports and the
+# picture of an older one are removed with it.
 $(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/1_eco_route.odb flow/finish.tcl $(ROUTE_COMMON)
+	rm -f $(ECO_PNR_DIR)/reports/route_final_*.txt $(ECO_PNR_DIR)/reports/routed.png
 	PNR_DIR=$(ECO_PNR_DIR) PNR_ROUTED=1_eco_route PNR_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_CMD) -log $(ECO_PNR_DIR)/logs/2_finish.log flow/finish.tcl
 
