@@ -12,9 +12,11 @@ Tamalpais-ITP Integration Notes
 
 ``itp`` is one flat hardened partition with no hardened block inside it.
 Release 1.0 is the layout of commit f89d51d, signed off in every mode by
-run R07 on a clean checkout and by the release run R08. The 16 SRAM macros
-are the kit's fakeram black boxes, whose views are typical only. Every
-figure below is from R07 unless another run is named.
+run R07 on a clean checkout and by the release run R08. Release 1.1 is that
+layout with a functional ECO of the checkpoint rule (section 11, run R09).
+The 16 SRAM macros are the kit's fakeram black boxes, whose views are
+typical only. Every figure below is from R07, and so holds for release 1.0,
+unless another run is named.
 
 .. table:: Outline
 
@@ -220,9 +222,10 @@ apply, because the block holds no hardened level.
 10 Known Limitations
 ====================
 
-- A folding redirect to the open checkpoint entry with 31 entries live
-  leaves that entry open, so an older branch that holds it restores the
-  folded history (interface specification, section 4.4).
+- Release 1.0 only: a folding redirect to the open checkpoint entry with 31
+  entries live leaves that entry open, so an older branch that holds it
+  restores the folded history (interface specification, section 4.6).
+  Release 1.1 removes this.
 - With retire offering a record every cycle, the update queue stays at
   least half full and many lookups are displaced. The specification allows
   it, at a cost in accuracy.
@@ -233,3 +236,24 @@ apply, because the block holds no hardened level.
   (R08), so at least 108 windows are unchecked. The macros are black boxes
   with typical-only views, so their layout, power and timing are not
   checked beyond their pins.
+
+11 Release 1.1
+==============
+
+Release 1.1 changes the checkpoint rule of the history unit (interface
+specification, section 4). A hit is returned as a miss from 30 live
+checkpoint entries, one entry earlier than in 1.0, so fetch sees at most 30
+hits in flight that hold checkpoints. A folding redirect then always keeps
+the entry it names, and a second fold on the open entry of a full file is
+dropped and counted in CKPT_FULL. Fetch needs no change: the ports, their
+timing budgets and every other rule are those of 1.0.
+
+The change was made as an ECO on the routed 1.0 database. The placement of
+every 1.0 cell that the patch keeps, the clock tree, the pins and the
+outline are unchanged, and M8 and M9 are untouched, so the supply
+connection of section 4 holds as it is. The hand-off views of 1.1 are built
+beside those of 1.0 in ``build/handoff-1.1`` by ``make handoff``, and the
+1.1 abstract is checked to have the pins, pin shapes and outline of the 1.0
+abstract. A top level that placed 1.0 can therefore take 1.1 by exchanging
+the GDS, netlist, DEF, parasitics and timing views, with no change of its
+floorplan or grid.

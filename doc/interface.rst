@@ -419,7 +419,7 @@ The outcomes where two requests can meet are collected below.
    Hit with 30 or more live entries       Returned as a miss, counted in CKPT_FULL
    Fold on the open entry, 31 live        Fold dropped, entry k stays open, counted in CKPT_FULL
    Lookup during reset, clear or MBIST    Dropped (ready low)
-   Control request during either reset   Not accepted
+   Control request during either reset    Not accepted
    ====================================== ==========================================================
 
 7 Control Port

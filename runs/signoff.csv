@@ -17,3 +17,21 @@ itp,setup_slack_ns,0.066456
 itp,synth_cells,27759
 itp,timed_endpoints,71876
 itp,wire_length_um,274398
+itp-1.1,bench_lookup_latency_cycles,6
+itp-1.1,bench_lookup_stall_cycles,0
+itp-1.1,bench_mbist_cycles,2571
+itp-1.1,bench_redirect_restore_cycles,1
+itp-1.1,bench_update_rate_pct,50
+itp-1.1,cell_area_um2,6031.28
+itp-1.1,core_area_um2,25474.8
+itp-1.1,die_area_um2,26210.8
+itp-1.1,excepted_endpoints,2054
+itp-1.1,exceptions,18
+itp-1.1,hold_slack_ns,0.009416
+itp-1.1,max_delays_ns,1.111
+itp-1.1,period_ns,1.111
+itp-1.1,power_mw,100.598
+itp-1.1,setup_slack_ns,0.058021
+itp-1.1,synth_cells,27887
+itp-1.1,timed_endpoints,71876
+itp-1.1,wire_length_um,282507
