@@ -256,6 +256,18 @@ on the 1.1 layout (floorplan, pins and M7 reservation on the routed layout,
 scan shift through all 16 chains of the 1.1 netlist, four-state reset run
 of the patched RTL, SLVT share 3.33%, BIST mux levels and read paths).
 
+The release bars were then applied to the same build in a run of their own
+(30.4 minutes), with nothing open and the figures of ``runs/signoff.csv``
+that this run recorded.
+
+::
+
+   signoff run signoff/itp_eco.toml --release --out build/signoff-eco-release -j 8
+
+   PASS  faults       1 of 1 items passed, 98 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itp-1.1: 31 passed; not applicable: antenna, rebuilt, levels
+
 6 Hand-off
 ==========
 
@@ -289,10 +301,10 @@ passes an SRAM macro.
   added 330 buffers.
 - The incremental global route of the ECO reports no overflow figure, and
   none was measured separately. The router left no marker.
-- The DRC deck samples 56 of the 276 windows in each run, as for 1.0. The
-  macros are black boxes with typical-only views.
+- The DRC deck samples 56 of the 276 windows in each run, as for 1.0, and
+  both runs of this record used the default draw, so 220 windows of the 1.1
+  layout are unchecked. The macros are black boxes with typical-only views.
 - The directed cases of the review that check text which only became
   explicit pass on 1.0 as well. The model's full-file check accepts a head
   move of the previous cycle either way. The exact cases of section 2 stand
   in for it.
-- The 1.1 layout was not given a release run (``--release``).

@@ -41,7 +41,10 @@ M8 and M9), bounds on the size of the change, and a fault that plants the
 and resized none and rerouted 1,309 nets. The mbist power run and the
 project's own checks passed on the 1.1 layout, and `make handoff` builds
 the 1.1 views in `build/handoff-1.1`, whose abstract keeps the pins and
-outline of 1.0. Release 1.1 was not given a release run (`--release`).
+outline of 1.0. The release run of the 1.1 configuration on that build
+(`signoff run signoff/itp_eco.toml --release`) ends in `SIGNOFF PASS
+itp-1.1: 31 passed; not applicable: antenna, rebuilt, levels`, with the
+record check at 20 of 20.
 What integration gets in 1.1 is in
 [doc/integration.rst](doc/integration.rst), section 11.
 
@@ -109,22 +112,26 @@ SS, from `make critical-paths` on each sign-off run.
 
 ## Open items
 
-- The port registers sit up to 30.1 ps from the mean clock arrival, within
-  the sign-off limit of 55 ps but over the plan's 25 ps, and four SRAM
-  clock pins (LHT and LTC banks 1 and 3) lead their launching registers by
-  26.4 to 29.0 ps at FF, under the plan's 30 ps. S2 met both. Hold and the
+- Both releases: the port registers sit up to 30.1 ps (1.0) and 30.4 ps
+  (1.1) from the mean clock arrival, within the sign-off limit of 55 ps but
+  over the plan's 25 ps, and four SRAM clock pins (LHT and LTC banks 1 and
+  3) lead their launching registers by 26.4 to 29.0 ps (1.0) and 26.3 to
+  29.0 ps (1.1) at FF, under the plan's 30 ps. S2 met both. Hold and the
   port budgets are met in sign-off. R07 gives the cause and the next step.
+  The 1.1 ECO keeps the 1.0 clock tree.
 - The first estimate of the size was about 50,000 cells. At the largest
   accepted queue depth the design has 28,000 cells at synthesis and about
   33,000 after layout, so the planned size was corrected in R01, not padded.
   The limits now give a ceiling of 56,000 cells, twice the corrected size.
-- The DRC deck runs on 56 of the die's 276 windows in each sign-off run, as
-  the sign-off command samples them. Two further draws of 56 (`--seed 2`
-  and `--seed 3`) on the release layout also passed (R08). Their overlap
-  was not measured, so at least 108 windows are unchecked.
-- Two control mutants survive, and the testbench cannot see them at the
-  ports (the starvation counter's reset value, and the control port's
-  address register loading while the master holds the address).
+- Both releases: the DRC deck runs on 56 of the die's 276 windows in each
+  sign-off run, as the sign-off command samples them. Two further draws of
+  56 (`--seed 2` and `--seed 3`) on the 1.0 layout also passed (R08). Their
+  overlap was not measured, so at least 108 windows of 1.0 are unchecked.
+  The 1.1 layout had only the default draw, so 220 of its windows are
+  unchecked.
+- Both releases: two control mutants survive, and the testbench cannot see
+  them at the ports (the starvation counter's reset value, and the control
+  port's address register loading while the master holds the address).
 - Release 1.0 only: a folding redirect to the open entry with 31 entries
   live leaves that entry open, so an older branch that holds it restores
   the folded history (interface specification, section 4.6). Release 1.1
@@ -133,7 +140,6 @@ SS, from `make critical-paths` on each sign-off run.
   outcome of the full flag. That outcome reaches only responses that the
   same redirect removes, so the mutant shows only while `lu_rsp_valid` is
   low (R09, section 7).
-- Release 1.1 was signed off by `make signoff` (R09), not by a release run.
 
 ## Building and testing
 
