@@ -146,7 +146,7 @@ footprint, and the second holds the 1.0 cells and sizes and buffers only
 the patch. Neither may change the clock tree. Only then were the changes
 routed, incrementally. The finish stage fills the rows again.
 
-.. table:: ECO layout stage (laypnr's own timer, func, setup at SS, hold at FF)
+.. table:: ECO layout stage (the layout tool's own timer, func, setup at SS, hold at FF)
 
    ================================ ============ ===========
    Point                            Setup (ps)   Hold (ps)

@@ -162,7 +162,8 @@ copy, with the patched testbench required to fail on the 1.0 RTL.
 | `make equivalence` | equivalence of a netlist with the RTL |
 
 The flow needs the installed sign-off command `signoff`, the ASAP7 platform
-under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and z3. The four team tools
+under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, z3, and NumPy for the
+1.1 logic patch. The four team tools
 and their versions, and which one runs each step, are listed in
 [tools/README.rst](tools/README.rst).
 
