@@ -3,17 +3,7 @@
 # eco_patch.py
 # Functional patch of a routed netlist from a new one
 # ==============================================================================
-"""Computes the logic that a routed database needs to behave as a newly
-synthesized netlist, and writes it as database edits.
-
-Both netlists are simulated from the same random values on the inputs,
-register states and macro outputs. Every register, clock gate enable, macro
-input and output whose next value differs is rebuilt from the fan-in cone
-of the new netlist. The copy stops at any new net whose values an old net
-(or its complement) already carries, so that only logic that is really new
-is added. Old gates left without loads are removed. The patched netlist is
-then simulated again and must match the new one at every end point.
-"""
+"""Functional patch of a routed netlist from a resynthesized one."""
 
 import argparse
 import fnmatch

@@ -72,7 +72,8 @@ commit f89d51d with an empty build folder, and the release run R08 gave the
 same figures. Release 1.1 figures are from run R09, `make signoff` on a clean
 checkout of commit 06b95b2, which rebuilt the 1.0 layout (its DEF and netlist
 byte for byte those of R07) and then the ECO. The commits after 06b95b2
-change only documents, run records and `runs/signoff.csv`. RTL freeze is declared at
+change only documents, run records, `runs/signoff.csv` and the opening
+comment of `flow/eco_patch.py`. RTL freeze is declared at
 commit 04306ff (queue depth 18). The outline fixed with it is a 227.88 x
 115.02 um die (26,211 um2) and a 225.72 x 112.86 um core (25,475 um2), which
 the limits hold as a goal and which the ECO keeps.
