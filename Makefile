@@ -36,6 +36,8 @@ include flow/route.mk
 include flow/handoff.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/release12.mk
+include eco/release12.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -67,6 +69,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
 	$(MAKE) routed-checks routed-checks-fail
 	$(MAKE) eco-signoff
+	$(MAKE) r12-signoff
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -74,20 +77,22 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session
-# Views of release 1.0 in build/handoff, then those of release 1.1 in
-# build/handoff-1.1, which a second make builds with these rules.
+# Views of release 1.0 in build/handoff, then those of releases 1.1 and 1.2
+# in build/handoff-1.1 and build/handoff-1.2, which second makes build with
+# these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
-ifneq ($(PNR_DIR),$(ECO_PNR_DIR))
+ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR)),)
 	$(MAKE) eco-handoff
+	$(MAKE) r12-handoff
 endif
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the layout and the 1.1 bench run side by side
-# (make -j3 ci)
-ci: ci-function ci-layout eco-ci
+# The function checks, the layout, the 1.1 bench and the 1.2 configuration's
+# lock and design checks run side by side (make -j3 ci)
+ci: ci-function ci-layout eco-ci r12-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -100,4 +105,6 @@ ci-layout:
 
 clean:
 	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early \
-	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir
+	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir \
+	    build/eco12 build/handoff-1.2 build/signoff-12-ci build/signoff-12-mbist-ir build/update-trial \
+	    build/signoff-update-trial

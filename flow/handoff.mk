@@ -10,6 +10,9 @@ HANDOFF_CORNERS := SS TT FF
 SIM_DIR         ?= build/tb
 PYTHON3         ?= python3
 
+# The mode constraints are HANDOFF_SDC_PREFIX followed by the mode's name
+HANDOFF_SDC_PREFIX ?= constraints/itp_
+
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,itp.gds itp.v itp.def itp.lef itp_scan.stil itp_bist.txt) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/itp_$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itp_$(corner).spef) \
@@ -42,10 +45,10 @@ $(HANDOFF_DIR)/itp.lef: $(HANDOFF_WORK)/itp_abstract.lef flow/lef_m7_strips.py c
 # Constraints
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/itp_%.sdc: constraints/itp_%.sdc $(wildcard constraints/*.sdc) flow/paste_sdc.py
+$(HANDOFF_DIR)/itp_%.sdc: $(HANDOFF_SDC_PREFIX)%.sdc $(wildcard constraints/*.sdc) flow/paste_sdc.py
 	$(PYTHON3) flow/paste_sdc.py $< --out $@
 
-$(HANDOFF_WORK)/model_%.sdc: constraints/itp_%.sdc $(wildcard constraints/*.sdc) flow/paste_sdc.py
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_SDC_PREFIX)%.sdc $(wildcard constraints/*.sdc) flow/paste_sdc.py
 	$(PYTHON3) flow/paste_sdc.py $< --out $@ --drop set_driving_cell
 
 # ----------------------------------------------------------------------------
