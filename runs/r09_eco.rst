@@ -83,9 +83,18 @@ check requires the checkpoints run to fail on it.
 3.1 Logic patch
 ---------------
 
-No tool computes the patch. ``flow/eco_patch.py`` simulates the routed 1.0
-netlist and the netlist that synthesis makes of the patched RTL, with the
-synthesis settings of 1.0, from the same 16,384 words on the inputs,
+The patch was computed by a project script, ``flow/eco_patch.py``. An
+earlier version of this record said that no tool computes it; that rested
+on no run. The router's own command for taking a routed design to a new
+netlist (Tools, section 10) was tried later on a copy of the routed 1.0
+database with the resynthesized 1.1 netlist (R10, section 6). It made the
+logic change, proved equal to the 1.1 netlist, and kept the clock tree,
+but it took all 9,271 scan flops back to the synthesized plain flops,
+which left the scan chains unconnected, and it moved 9,062 of the 1.0
+cells, so it did not serve this ECO as it stands.
+
+``flow/eco_patch.py`` simulates the routed 1.0 netlist and the netlist that
+synthesis makes of the patched RTL, with the synthesis settings of 1.0, from the same 16,384 words on the inputs,
 register states and macro outputs. In half of the words every bus of up to
 six bits lies a few steps from one shared value, and in a quarter every
 wider bus sits just below a carry, because uniform words almost never fill
@@ -300,10 +309,13 @@ passes an SRAM macro.
   bits took 48 moved nets and new select gates of their own, and the repair
   added 330 buffers.
 - The incremental global route of the ECO reports no overflow figure, and
-  none was measured separately. The router left no marker.
+  none was measured separately. The router left no marker. (Measured
+  later in R10, section 7: a global route of every net of the 1.1 layout
+  in a report session ends with no overflow.)
 - The DRC deck samples 56 of the 276 windows in each run, as for 1.0, and
   both runs of this record used the default draw, so 220 windows of the 1.1
   layout are unchecked. The macros are black boxes with typical-only views.
+  (R10, section 8, ran the two further draws of 1.0 on 1.1; both passed.)
 - The directed cases of the review that check text which only became
   explicit pass on 1.0 as well. The model's full-file check accepts a head
   move of the previous cycle either way. The exact cases of section 2 stand
