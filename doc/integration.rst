@@ -257,3 +257,31 @@ beside those of 1.0 in ``build/handoff-1.1`` by ``make handoff``, and the
 abstract. A top level that placed 1.0 can therefore take 1.1 by exchanging
 the GDS, netlist, DEF, parasitics and timing views, with no change of its
 floorplan or grid.
+
+12 Release 1.2
+==============
+
+Release 1.2 is the 1.0 GHz grade of release 1.1: clk runs at 1.000 ns in
+func and in mbist, where the BIST runs at speed on clk. Shift keeps its
+10 ns clock and cfg_clk its 100 MHz. The function, the ports, the pin
+places and every port budget in ns are those of 1.1, so each port path
+keeps the same time outside the block and the block's share of it is
+111 ps shorter. The SDCs of 1.2 are ``constraints/itp12_func.sdc``,
+``itp12_mbist.sdc`` and ``itp12_shift.sdc``; the bounds of the control port
+crossings, the scan hops and the reset wires are one clk period, 1.000 ns.
+The BIST takes the same 2,571 cycles of ``clk`` as in 1.1.
+
+The grade was made as a timing ECO on the routed 1.1 database: cells
+changed threshold voltage in place, were sized and buffered, and the clock
+tree, the pins, the outline, the supply grid on M8 and M9 and the place of
+every other cell are those of 1.1 (run record R10 lists the cells that
+moved). The views of 1.2 are built by ``make handoff`` in
+``build/handoff-1.2``, with Liberty written from the 1.000 ns constraints,
+and the 1.2 abstract is checked to have the pins, pin shapes and outline of
+the 1.0 abstract. A top level that placed 1.0 or 1.1 can take 1.2 by
+exchanging the GDS, netlist, DEF, parasitics and timing views.
+
+The static IR drop is signed off with the specification's macro powers,
+which are its 900 MHz figures. At 1.0 GHz the drop is bounded by the
+sign-off figure times 1000/900, on the assumption that every current grows
+with frequency; this bound is an estimate, not a run (R10).
