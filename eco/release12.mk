@@ -95,3 +95,13 @@ update-trial: $(UPDATE_TRIAL_DIR)/final.def
 
 r12-ci: $(ECO_SRC)/applied
 	$(SIGNOFF) run $(R12_CONFIG) --only lock,design --out build/signoff-12-ci -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The routed 1.2 layout for the README, from the picture that r12-layout makes
+.PHONY: r12-picture
+
+r12-picture: $(R12_PNR_DIR)/reports/routed.png
+	convert $< -resize 800x -colors 64 doc/images/itp_routed_1.2.png
