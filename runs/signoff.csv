@@ -35,3 +35,21 @@ itp-1.1,setup_slack_ns,0.058021
 itp-1.1,synth_cells,27887
 itp-1.1,timed_endpoints,71876
 itp-1.1,wire_length_um,282507
+itp-1.2,bench_lookup_latency_cycles,6
+itp-1.2,bench_lookup_stall_cycles,0
+itp-1.2,bench_mbist_cycles,2571
+itp-1.2,bench_redirect_restore_cycles,1
+itp-1.2,bench_update_rate_pct,50
+itp-1.2,cell_area_um2,6040.86
+itp-1.2,core_area_um2,25474.8
+itp-1.2,die_area_um2,26210.8
+itp-1.2,excepted_endpoints,2054
+itp-1.2,exceptions,18
+itp-1.2,hold_slack_ns,0.009792
+itp-1.2,max_delays_ns,1
+itp-1.2,period_ns,1
+itp-1.2,power_mw,105.723
+itp-1.2,setup_slack_ns,0.008304
+itp-1.2,synth_cells,27887
+itp-1.2,timed_endpoints,71876
+itp-1.2,wire_length_um,283018
