@@ -24,7 +24,8 @@ area is the standard-cell area.
    R06   2e94520  GDS, sign-off    +49.6     0      +8.6      0        0     5,992
    R07   f89d51d  GDS, sign-off    +66.5     0      +9.5      0        0     5,994
    R08   f89d51d  release          +66.5     0      +9.5      0        0     5,994
-   R09   06b95b2  ECO, sign-off    +58.0     0      +9.4      n/a      0     6,031
+   R09   06b95b2  ECO, sign-off    +58.0     0      +9.4      0 (R10)  0     6,031
+   R10   5ee6b63  ECO, sign-off    +8.3      0      +9.8      0        0     6,041
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -32,7 +33,9 @@ hold with ideal clocks before the tree, and "m." counts router markers, not
 DRC deck results. R03 C ran on a copy with the floorplan change that 9133db7
 then committed, before the M7 strap fix. R04 is a scan fix with no layout
 figures of its own. R09's figures are those of the 1.1 ECO layout, whose
-incremental global route gives no overflow figure.
+incremental global route gives no overflow figure; R10 measured it with a
+global route of every net in a report session. R10's figures are those of
+the 1.2 layout at 1.000 ns.
 
 Records:
 
@@ -45,7 +48,9 @@ Records:
 - `r07_closure.rst`: narrowed exceptions, critical paths and the clean-checkout sign-off
 - `r08_release.rst`: release 1.0 sign-off, hand-off views and their read-back
 - `r09_eco.rst`: release 1.1, the checkpoint rule as an ECO on the 1.0 database
+- `r10_grade.rst`: release 1.2, the 1.0 GHz grade as a timing ECO on the 1.1 database
 
-``signoff.csv`` holds the figures of R07 (rows ``itp``) and of the 1.1 ECO
-in R09 (rows ``itp-1.1``), written by ``signoff run --record``. R09
-rewrote the ``itp`` rows with the same values.
+``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
+in R09 (rows ``itp-1.1``) and of the 1.2 ECO in R10 (rows ``itp-1.2``),
+written by ``signoff run --record``. R09 and R10 rewrote the older rows
+with the same values.
