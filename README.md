@@ -1,7 +1,8 @@
 # Tamalpais-ITP
 
 Tamalpais-ITP is the indirect branch target predictor of one core front end,
-hardened as the partition `itp` in ASAP7 at 900 MHz. Each lookup reads a
+hardened as the partition `itp` in ASAP7 at 900 MHz (releases 1.0 and 1.1)
+and at 1.0 GHz (release 1.2). Each lookup reads a
 global target cache indexed by the PC and a 40-bit path history, and a local
 target cache indexed by the PC and the branch's own history, and a chooser of
 2-bit counters picks the provider. Retired branches train the four tables
@@ -13,7 +14,43 @@ March C- BIST collars, 16 scan chains and 817 clock gates (R07).
 
 The picture is the routed layout of release 1.0 (commit f89d51d) without M8
 and M9, written by `make route-picture readme-picture`. Release 1.1 keeps
-the placement of every cell of it that the ECO does not remove.
+the placement of every cell of it that the ECO does not remove, and release
+1.2 that of every 1.1 cell but 79 that it resized.
+
+## Release 1.2
+
+Release 1.2 is the 1.0 GHz grade of release 1.1: clk runs at 1.000 ns in
+func and mbist, at the same corner, with every port budget in ns as the
+specification writes it; shift and cfg_clk keep their periods. It is a
+timing ECO on the routed 1.1 database (`flow/eco_timing.tcl`, `make
+r12-layout`), with constraints of its own (`constraints/itp12_*.sdc`, in
+which every one-period bound follows the new period). At 1.000 ns the 1.1
+layout failed setup at 260 endpoints, worst -58.0 ps, and hold nowhere
+(R10, section 2). The ECO swapped 117 cells to a faster threshold voltage
+in place, then sized 153 cells, legalized with every other cell locked,
+and added 30 buffers where sizing did not reach; no hold repair was needed. The clock
+tree, pins, outline, M8 and M9 and the place of every 1.1 cell but 79
+resized ones are unchanged.
+
+Run R10 (`make signoff` on a clean checkout of commit 5ee6b63) rebuilt 1.0
+and 1.1 and signed them off again, then built 1.2 and signed it off with
+its own configuration, `signoff/itp_12.toml` (`SIGNOFF PASS itp-1.2: 30
+passed; not applicable: antenna, rebuilt, levels, record`). The
+configuration holds the same locked limits, a goal of `period_ns` at most
+1.000, a `[frozen]` table whose start is the routed 1.1 database (logic,
+ports, pins, pin order, outline, clock tree, placement but the 79 moved
+cells, and M8 and M9), and bounds on the size of the change set from the
+260 failing endpoints before the run. The change resized 263 cells (110 by
+Vt alone), added 30, removed none, moved 79 and rerouted 1,357 nets. Setup
+keeps +8.3 ps at SS and hold +9.8 ps at FF. `make handoff` builds the 1.2
+views in `build/handoff-1.2`, with Liberty at the 1.000 ns constraints,
+and their abstract keeps the pins and outline of 1.0. What integration
+gets in 1.2 is in [doc/integration.rst](doc/integration.rst), section 12.
+
+![Routed layout of release 1.2](doc/images/itp_routed_1.2.png)
+
+The picture is the routed 1.2 layout of commit 5ee6b63 without M8 and M9,
+written by `make r12-layout r12-picture`.
 
 ## Release 1.1
 
@@ -62,8 +99,9 @@ The release run (`signoff run signoff/itp.toml --release`, R08) ends in
 levels, faults`, with nothing open. The clean-checkout run R07 on f89d51d
 ends in `SIGNOFF PASS itp: 28 passed` (the same, with `record` not
 compared, since it wrote `runs/signoff.csv`). The mbist power run and the
-project's own checks on the routed layout pass, and `signoff/pending` is
-empty. Integration needs are in [doc/integration.rst](doc/integration.rst).
+project's own checks on the routed layout pass, and the list of open items
+was empty (then `signoff/pending`; since release 1.2 it is `tb/pending`,
+still empty). Integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -71,100 +109,115 @@ Release 1.0 figures are from run R07, `make signoff` on a clean checkout of
 commit f89d51d with an empty build folder, and the release run R08 gave the
 same figures. Release 1.1 figures are from run R09, `make signoff` on a clean
 checkout of commit 06b95b2, which rebuilt the 1.0 layout (its DEF and netlist
-byte for byte those of R07) and then the ECO. The commits after 06b95b2
-change only documents, run records, `runs/signoff.csv` and the opening
-comment of `flow/eco_patch.py`. RTL freeze is declared at
-commit 04306ff (queue depth 18). The outline fixed with it is a 227.88 x
-115.02 um die (26,211 um2) and a 225.72 x 112.86 um core (25,475 um2), which
-the limits hold as a goal and which the ECO keeps.
+byte for byte those of R07) and then the ECO. Release 1.2 figures are from
+run R10, `make signoff` on a clean checkout of commit 5ee6b63, which rebuilt
+1.0 and 1.1 (their DEF and netlists byte for byte those of R09) and then
+the 1.2 ECO. The commits after 5ee6b63 change only documents, run records,
+`runs/signoff.csv`, the 1.2 picture and its make rule (`make r12-picture`).
+RTL freeze is declared at commit 04306ff (queue depth 18). The outline fixed
+with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um
+core (25,475 um2), which the limits hold as a goal and which both ECOs keep.
 
 The targets of the specification are set against the measured results
-below.
+below. The clock of 1.2 is 1.000 ns; every other target is the same for
+all three releases.
 
-| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | Source |
-|---|---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns | setup slack +66.5 ps | setup slack +58.0 ps | `slack` |
-| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | `slack` |
-| Lookup latency | at most 6 cycles | 6 | 6 | bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | 1 | bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | 0 | bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | bench, mbist |
-| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
-| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | `ir` |
-| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | `power,ir` with the mbist workload |
-| SLVT share | at most 35% | 2.80% | 3.33% | `make slvt-check`, routed |
-| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | `make floorplan-check`, `goals`, `frozen` |
-| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
-| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
-| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | `make route-check` |
-| Port registers against the mean clock, func | 55 ps (plan: 25 ps) | 30.1 ps | 30.4 ps | `clocks` |
-| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | route report |
-| DRC, LVS | no error beyond a stock block | pass | pass | `drc`, `lvs` |
-| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | `size` |
+| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | Source |
+|---|---|---|---|---|---|
+| Clock at SS, 5% OCV, all modes | 1.111 ns (1.2: 1.000 ns) | setup slack +66.5 ps | setup slack +58.0 ps | setup slack +8.3 ps at 1.000 ns | `slack` |
+| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | +9.8 ps | `slack` |
+| Lookup latency | at most 6 cycles | 6 | 6 | 6 | bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | 1 | 1 | bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | 0 | 0 | bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | 2,571, at 1.000 ns | bench, mbist |
+| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
+| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | 1.20% (bound at 1.0 GHz, an estimate: 1.33%) | `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | 1.20% (bound 1.33%) | `power,ir` with the mbist workload |
+| SLVT share | at most 35% | 2.80% | 3.33% | 3.43% | `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | unchanged (frozen) | `make floorplan-check`, `goals`, `frozen` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | the same chains, all shift | `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | 0 of 18,282 | `make route-check` |
+| Port registers against the mean clock, func | 5% of the period, 55 ps (1.2: 50 ps); plan 25 ps | 30.1 ps | 30.4 ps | 30.4 ps | `clocks` |
+| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | the clock tree of 1.1 | route report |
+| DRC, LVS | no error beyond a stock block | pass | pass | pass | `drc`, `lvs` |
+| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | 27,887 at synthesis, 33,308 after layout | `size` |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants in
-1.0, and 29 of 30 and 19 of 20 in 1.1, and the testbench reaches 100% of
-lines and 99.6% of branches in both (R07, R09). The worst paths of the three
-known risks keep +91.7, +115.6 and +253.1 ps in 1.0 and +88.5, +89.5 and
-+156.3 ps in 1.1 (serial local lookup, select stage, checkpoint restore), at
-SS, from `make critical-paths` on each sign-off run.
+1.0, and 29 of 30 and 19 of 20 in 1.1 and 1.2, and the testbench reaches
+100% of lines and 99.6% of branches in all three (R07, R09, R10). The worst
+paths of the three known risks keep +91.7, +115.6 and +253.1 ps in 1.0,
++88.5, +89.5 and +156.3 ps in 1.1, and +22.1, +18.6 and +46.2 ps in 1.2 at
+1.000 ns (serial local lookup, select stage, checkpoint restore), at SS,
+from `make critical-paths` on each sign-off run.
 
 ## Open items
 
-- Both releases: the port registers sit up to 30.1 ps (1.0) and 30.4 ps
-  (1.1) from the mean clock arrival, within the sign-off limit of 55 ps but
+- All releases: the port registers sit up to 30.1 ps (1.0) and 30.4 ps
+  (1.1, 1.2) from the mean clock arrival, within the sign-off limit but
   over the plan's 25 ps, and four SRAM clock pins (LHT and LTC banks 1 and
   3) lead their launching registers by 26.4 to 29.0 ps (1.0) and 26.3 to
   29.0 ps (1.1) at FF, under the plan's 30 ps. S2 met both. Hold and the
   port budgets are met in sign-off. R07 gives the cause and the next step.
-  The 1.1 ECO keeps the 1.0 clock tree.
+  Both ECOs keep the 1.0 clock tree.
 - The first estimate of the size was about 50,000 cells. At the largest
   accepted queue depth the design has 28,000 cells at synthesis and about
   33,000 after layout, so the planned size was corrected in R01, not padded.
   The limits now give a ceiling of 56,000 cells, twice the corrected size.
-- Both releases: the DRC deck runs on 56 of the die's 276 windows in each
+- All releases: the DRC deck runs on 56 of the die's 276 windows in each
   sign-off run, as the sign-off command samples them. Two further draws of
-  56 (`--seed 2` and `--seed 3`) on the 1.0 layout also passed (R08). Their
-  overlap was not measured, so at least 108 windows of 1.0 are unchecked.
-  The 1.1 layout had only the default draw, so 220 of its windows are
-  unchecked.
-- Both releases: two control mutants survive, and the testbench cannot see
-  them at the ports (the starvation counter's reset value, and the control
-  port's address register loading while the master holds the address).
+  56 (`--seed 2` and `--seed 3`) passed on each layout (R08 for 1.0, R10 for
+  1.1 and 1.2). Their overlap was not measured, so at least 108 windows of
+  each layout are unchecked. The macros are black boxes.
+- Control mutants that the testbench cannot see at the ports: two in 1.0
+  (the starvation counter's reset value, and the control port's address
+  register loading while the master holds the address), and one in 1.1
+  and 1.2 (a bit of the reset value of `u_ltc.head_wait_q`).
 - Release 1.0 only: a folding redirect to the open entry with 31 entries
   live leaves that entry open, so an older branch that holds it restores
-  the folded history (interface specification, section 4.6). Release 1.1
-  mends it and has no such open item.
-- Release 1.1: one general mutant survives, the constant 2 of the redirect
-  outcome of the full flag. That outcome reaches only responses that the
-  same redirect removes, so the mutant shows only while `lu_rsp_valid` is
-  low (R09, section 7).
+  the folded history (interface specification, section 4.6). Releases 1.1
+  and 1.2 mend it.
+- Releases 1.1 and 1.2: one general mutant survives, the constant 2 of the
+  redirect outcome of the full flag. That outcome reaches only responses
+  that the same redirect removes, so the mutant shows only while
+  `lu_rsp_valid` is low (R09, section 7).
+- Release 1.2: setup keeps +8.3 ps at SS at 1.000 ns, on a retire input
+  (R10, section 5). The IR drop at 1.0 GHz is a scaled bound, not a run,
+  since the specification gives the macro powers at 900 MHz only.
+- The router's own netlist update was tried on the 1.1 change (R10, section
+  6): it proved equal and kept the clock tree, but took the scan flops back
+  to plain flops and moved 9,062 cells, so the 1.1 patch stays the
+  project's script.
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make -j3 ci`: the testbench,
 mutants and coverage through the sign-off command, beside the flow through
 placement, equivalence of the placed netlist with the RTL, the early
-sign-off and the project's own checks with their failure cases, and beside
+sign-off and the project's own checks with their failure cases, beside
 the 1.1 configuration's lock, design and testbench checks on the patched
-copy, with the patched testbench required to fail on the 1.0 RTL.
+copy, with the patched testbench required to fail on the 1.0 RTL, and
+beside the 1.2 configuration's lock and design checks.
 
 | Target | What it does |
 |---|---|
 | `make all` | synthesis, layout to GDS, reports and pictures |
 | `make sim` | the twelve testbench runs in both simulators |
-| `make signoff` | the whole sign-off, the mbist power run, the named critical paths and the project's checks on the routed layout, for 1.0 and then for the 1.1 ECO |
-| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0 and 1.1 |
+| `make signoff` | the whole sign-off, the mbist power run, the named critical paths and the project's checks on the routed layout, for 1.0, then for the 1.1 ECO and the 1.2 ECO |
+| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1 and 1.2 |
 | `make eco-route` | the 1.1 ECO alone: patched sources, synthesis, logic patch and the layout stage on the 1.0 database |
+| `make r12-layout` | the 1.2 timing ECO alone, on the routed 1.1 database, with its GDS, picture and reports |
+| `make r12-reports` | failing endpoints by class before and after the 1.2 ECO, leakage and Vt counts, and global-route overflow of 1.1 and 1.2 |
+| `make update-trial` | the trial of the router's netlist update on a copy of the routed 1.0 database (R10, section 6) |
 | `make eco-bench` | the twelve runs of the 1.1 testbench on the 1.1 RTL |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make equivalence` | equivalence of a netlist with the RTL |
 
 The flow needs the installed sign-off command `signoff`, the ASAP7 platform
 under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, z3, and NumPy for the
-1.1 logic patch. The four team tools
+1.1 logic patch. Only `SIGNOFF PASS` from `signoff` counts as signed off. The four team tools
 and their versions, and which one runs each step, are listed in
 [tools/README.rst](tools/README.rst).
 
