@@ -13,11 +13,15 @@
 # is the window; over a macro, only the routing above it is drawn.
 #
 # Usage (with KLayout's Python module):
-#   drc_windows.py --die 227.88 115.02 SIGNOFF_DIR [SIGNOFF_DIR ...]
+#   drc_windows.py --die 227.88 115.02 [--change START.def FINAL.def]
+#                  SIGNOFF_DIR [SIGNOFF_DIR ...]
 #
 # It prints the windows of each draw, the union and what stays unchecked, and
 # fails if a draw has no window file, a window file cannot be read or holds no
-# shape, or two windows of one draw fall on the same grid cell.
+# shape, or two windows of one draw fall on the same grid cell. With
+# --change it also counts the cells of an ECO (those of FINAL that START
+# does not have, or has with another master or place) whose origin lies in
+# a checked window.
 # ==============================================================================
 
 import argparse
@@ -27,6 +31,9 @@ import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from moved_cells import components  # noqa: E402
 
 
 def grid_cell(path, width, height, nx, ny):
@@ -58,6 +65,8 @@ def main():
                         metavar=("WIDTH", "HEIGHT"), help="die size in um")
     parser.add_argument("--window", type=float, default=10.0,
                         help="largest window side in um (default 10)")
+    parser.add_argument("--change", nargs=2, metavar=("START", "FINAL"),
+                        help="DEF before and after an ECO")
     parser.add_argument("runs", nargs="+", help="sign-off output folders")
     args = parser.parse_args()
 
@@ -85,6 +94,36 @@ def main():
     total = nx * ny
     print(f"grid {nx} x {ny} = {total} windows; {len(union)} checked by "
           f"these draws, {total - len(union)} unchecked")
+    if args.change:
+        start, final = (components(path) for path in args.change)
+        units = None
+        with open(args.change[1]) as handle:
+            for line in handle:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                    break
+        if not units:
+            print(f"FAIL --change: {args.change[1]} gives no DEF units")
+            return 1
+        changed = {}
+        for name, (master, x, y, orient) in final.items():
+            old = start.get(name)
+            kind = ("added" if old is None else
+                    "resized" if old[0] != master else
+                    "moved" if old[1:] != (x, y, orient) else None)
+            if kind:
+                changed[name] = (kind, x / units, y / units)
+        counts = {}
+        for kind, x, y in changed.values():
+            cell = (min(int(x // (width / nx)), nx - 1),
+                    min(int(y // (height / ny)), ny - 1))
+            seen, total = counts.get(kind, (0, 0))
+            counts[kind] = (seen + (cell in union), total + 1)
+        inside = sum(seen for seen, _ in counts.values())
+        print(f"change: {len(changed)} cells added, resized or moved, "
+              f"{inside} with their origin in a checked window; " +
+              ", ".join(f"{kind} {seen} of {total}"
+                        for kind, (seen, total) in sorted(counts.items())))
     return 1 if failed else 0
 
 
