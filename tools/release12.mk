@@ -85,6 +85,46 @@ $(R12_DIR)/overflow/1.2.log: $(R12_PNR_DIR)/final.odb flow/report_overflow.tcl $
 	$(call r12_overflow,$<,$(R12_SDC_FUNC))
 
 # ------------------------------------------------------------------------------
+# Equivalence of the routed 1.1 and 1.2 netlists with the 1.1 RTL
+# ------------------------------------------------------------------------------
+
+# The job of make equivalence (eqcheck, tools.mk) on a routed netlist, with
+# the 1.1 RTL and the hints of the 1.1 synthesis, in a folder of its own. The
+# sign-off rtl check of 1.1 and 1.2 leaves some compare points to random
+# cycles; this job ends in a certificate or fails.
+r12_equivalence = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence \
+                  EQ_DIR=$(1) EQ_NETLIST=$(2) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+                  -o $(ECO_SYNTH_NETLIST) -o $(2)
+R12_EQ_INPUTS   = $(ECO_SYNTH_NETLIST) $(ECO_SRC)/applied tools/eqcheck.yaml tools/tools.mk
+
+# The stamps stand beside the job folders, since the job's own rule makes
+# FOLDER/equivalent.
+$(R12_DIR)/equivalence-1.1.done: $(ECO_PNR_DIR)/final.v $(R12_EQ_INPUTS)
+	$(call r12_equivalence,$(basename $@),$<)
+	touch $@
+
+$(R12_DIR)/equivalence-1.2.done: $(R12_PNR_DIR)/final.v $(R12_EQ_INPUTS)
+	$(call r12_equivalence,$(basename $@),$<)
+	touch $@
+
+# Failure case: the 1.2 netlist with its first OR2x2 cell taken as an
+# AND2x2 must end in a difference, not in a pass or a crash.
+$(R12_DIR)/equivalence-bad/different: $(R12_PNR_DIR)/final.v $(R12_EQ_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	perl -pe 'if (!$$done && s/^(\s*)OR2x2_ASAP7_75t_R /$$1AND2x2_ASAP7_75t_R /) { $$done = 1 }' $< > $(@D)/bad.v
+	if cmp -s $< $(@D)/bad.v; then echo "equivalence failure case: no OR2x2 cell to change" >&2; exit 1; fi
+	if $(call r12_equivalence,$(@D)/job,$(@D)/bad.v) > $(@D)/job.log 2>&1; then \
+	    echo "equivalence failure case: the changed netlist passed" >&2; exit 1; fi
+	grep -m 1 'Verdict: NOT-EQUIVALENT' $(@D)/job/run.log
+	touch $@
+
+.PHONY: r12-equivalence
+r12-equivalence: $(R12_DIR)/equivalence-1.1.done $(R12_DIR)/equivalence-1.2.done \
+                 $(R12_DIR)/equivalence-bad/different
+	grep -h -m 1 'Verdict:' $(R12_DIR)/equivalence-1.1/run.log $(R12_DIR)/equivalence-1.2/run.log
+
+# ------------------------------------------------------------------------------
 # Trial of the router's netlist update
 # ------------------------------------------------------------------------------
 
