@@ -57,8 +57,10 @@ r12-signoff: r12-layout r12-reports $(ECO_SYNTH_NETLIST) $(ECO_SRC)/applied
 
 # The project's own layout checks on the 1.2 layout; their failure cases
 # run on 1.0, since the scripts are the same. The SLVT share is checked
-# before (1.1) and after (1.2) the swaps.
+# before (1.1) and after (1.2) the swaps. The equivalence proof of the
+# routed 1.1 and 1.2 netlists with the 1.1 RTL has its own failure case.
 r12-checks: r12-layout
+	$(MAKE) r12-equivalence
 	$(PYTHON3) checks/floorplan_check.py --floorplan $(PNR_DIR)/1_floorplan.def --routed $(R12_PNR_DIR)/final.def
 	$(MAKE) slvt-check CHECK_NETLIST=$(ECO_PNR_DIR)/final.v CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv \
 	    CHECKS_DIR=$(R12_DIR)/checks-1.1
