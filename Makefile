@@ -68,6 +68,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	    --out build/signoff-mbist-ir -j $(THREADS)
 	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
 	$(MAKE) routed-checks routed-checks-fail
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=build/equivalence-routed
 	$(MAKE) eco-signoff
 	$(MAKE) r12-signoff
 
@@ -104,7 +105,7 @@ ci-layout:
 	$(MAKE) project-checks project-checks-fail
 
 clean:
-	rm -rf build/synth build/equivalence build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early \
+	rm -rf build/synth build/equivalence build/equivalence-routed build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early \
 	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir \
 	    build/eco12 build/handoff-1.2 build/signoff-12-ci build/signoff-12-mbist-ir build/update-trial \
 	    build/signoff-update-trial
