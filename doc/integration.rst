@@ -233,7 +233,9 @@ apply, because the block holds no hardened level.
   (26.4 to 29.0 ps) miss the plan's 25 ps and 30 ps. The sign-off limits,
   the port budgets and hold are met.
 - The sign-off DRC ran on three draws of 56 of the die's 276 windows
-  (R08), so at least 108 windows are unchecked. The macros are black boxes
+  (R08, and again in R11 on each release), which together check 112
+  windows and leave 164 unchecked, most in the west and east macro fields
+  (R11, section 4). The macros are black boxes
   with typical-only views, so their layout, power and timing are not
   checked beyond their pins.
 
@@ -285,3 +287,10 @@ The static IR drop is signed off with the specification's macro powers,
 which are its 900 MHz figures. At 1.0 GHz the drop is bounded by the
 sign-off figure times 1000/900, on the assumption that every current grows
 with frequency; this bound is an estimate, not a run (R10).
+
+Release 1.2 was signed off in R10 and again, with the release bars, in R11
+(``SIGNOFF PASS itp-1.2``). Its setup slack at SS is +8.3 ps at 1.000 ns,
+on a retire input, against the sign-off uncertainty and derates; a top
+level that adds delay to the retire inputs beyond their budget has no
+margin to spend. In R11 the equivalence job proved the routed 1.2 netlist
+equal to the 1.1 RTL with the scan enable and test mode held at 0.

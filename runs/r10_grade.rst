@@ -396,8 +396,11 @@ files differ only in their date fields).
    1.2      pass (R10)       pass, 1,246 s    pass, 1,190 s
    ======== ================ ================ ================
 
-How far the three draws overlap was not measured, so at least 108 of the
-276 windows of each layout are unchecked. The macros are black boxes.
+How far the three draws overlap was not measured here, so this run could
+say only that at least 108 of the 276 windows of each layout are
+unchecked. R11 measured it on a clean build: the three draws check 112
+windows of each layout and leave 164 unchecked (R11, section 4). The
+macros are black boxes.
 
 9 Hand-off
 ==========
@@ -432,7 +435,12 @@ session the worst setup arc of the func view at SS is the retire input
 - The IR figure at 1.0 GHz is the scaled bound of section 5, not a run with
   macro powers at 1.0 GHz, which the specification does not give.
 - The DRC draws of 1.1 and 1.2 were run on the working build, not on the
-  clean clone; their GDS have the same content (section 8).
+  clean clone; their GDS have the same content (section 8). R11 ran them
+  again on a clean build and counted the windows.
+- The sign-off ``rtl`` check passed with 71 of 29,068 compare points of
+  1.1 and 1.2 resting on random cycles, which this record did not say.
+  R11 proved the routed 1.1 and 1.2 netlists equal to the 1.1 RTL with the
+  project's equivalence job (R11, section 3).
 - The mutant survivor of 1.1 (the constant 2 of the redirect outcome of the
   full flag) survives in 1.2's bench run as well (29 of 30 caught); the
   ECO did not change the function.

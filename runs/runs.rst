@@ -26,6 +26,7 @@ area is the standard-cell area.
    R08   f89d51d  release          +66.5     0      +9.5      0        0     5,994
    R09   06b95b2  ECO, sign-off    +58.0     0      +9.4      0 (R10)  0     6,031
    R10   5ee6b63  ECO, sign-off    +8.3      0      +9.8      0        0     6,041
+   R11   5ac1d02  release          +8.3      0      +9.8      0        0     6,041
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -35,7 +36,8 @@ then committed, before the M7 strap fix. R04 is a scan fix with no layout
 figures of its own. R09's figures are those of the 1.1 ECO layout, whose
 incremental global route gives no overflow figure; R10 measured it with a
 global route of every net in a report session. R10's figures are those of
-the 1.2 layout at 1.000 ns.
+the 1.2 layout at 1.000 ns; R11 repeated them on a clean checkout of
+5ac1d02 and applied the release bars.
 
 Records:
 
@@ -49,6 +51,7 @@ Records:
 - `r08_release.rst`: release 1.0 sign-off, hand-off views and their read-back
 - `r09_eco.rst`: release 1.1, the checkpoint rule as an ECO on the 1.0 database
 - `r10_grade.rst`: release 1.2, the 1.0 GHz grade as a timing ECO on the 1.1 database
+- `r11_release12.rst`: release 1.2 run, clean-checkout repeat of all three sign-offs, DRC window coverage, equivalence of the routed netlists
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``) and of the 1.2 ECO in R10 (rows ``itp-1.2``),

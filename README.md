@@ -47,6 +47,16 @@ views in `build/handoff-1.2`, with Liberty at the 1.000 ns constraints,
 and their abstract keeps the pins and outline of 1.0. What integration
 gets in 1.2 is in [doc/integration.rst](doc/integration.rst), section 12.
 
+Run R11 repeated `make signoff` on a clean checkout of commit 5ac1d02
+(three verdicts of `SIGNOFF PASS`, each with its `record` check comparing
+20 of 20 figures with `runs/signoff.csv`) and then applied the release bars
+to 1.2 (`signoff run signoff/itp_12.toml --release`: `SIGNOFF PASS itp-1.2:
+31 passed; not applicable: antenna, rebuilt, levels`, with nothing open).
+On that build the equivalence job proved the routed 1.0 netlist equal to
+the 1.0 RTL and the routed 1.1 and 1.2 netlists equal to the 1.1 RTL, and
+the three DRC draws of each layout were counted: 112 of 276 windows
+checked.
+
 ![Routed layout of release 1.2](doc/images/itp_routed_1.2.png)
 
 The picture is the routed 1.2 layout of commit 5ee6b63 without M8 and M9,
@@ -112,8 +122,13 @@ checkout of commit 06b95b2, which rebuilt the 1.0 layout (its DEF and netlist
 byte for byte those of R07) and then the ECO. Release 1.2 figures are from
 run R10, `make signoff` on a clean checkout of commit 5ee6b63, which rebuilt
 1.0 and 1.1 (their DEF and netlists byte for byte those of R09) and then
-the 1.2 ECO. The commits after 5ee6b63 change only documents, run records,
-`runs/signoff.csv`, the 1.2 picture and its make rule (`make r12-picture`).
+the 1.2 ECO; R11 repeated it on 5ac1d02 with the same figures and ran the
+1.2 release bars. The commits after 5ee6b63 change no synthesis or layout
+input: documents, run records, `runs/signoff.csv`, the 1.2 picture and its
+make rule (`make r12-picture`), the DRC window count
+(`flow/drc_windows.py`), and the equivalence jobs on the routed netlists,
+which `make signoff` now runs (commits ace7953 to 84f0fa4; they ran on the
+R11 build, and the whole `make signoff` of those commits was not run).
 RTL freeze is declared at commit 04306ff (queue depth 18). The outline fixed
 with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um
 core (25,475 um2), which the limits hold as a goal and which both ECOs keep.
@@ -168,9 +183,15 @@ from `make critical-paths` on each sign-off run.
   The limits now give a ceiling of 56,000 cells, twice the corrected size.
 - All releases: the DRC deck runs on 56 of the die's 276 windows in each
   sign-off run, as the sign-off command samples them. Two further draws of
-  56 (`--seed 2` and `--seed 3`) passed on each layout (R08 for 1.0, R10 for
-  1.1 and 1.2). Their overlap was not measured, so at least 108 windows of
-  each layout are unchecked. The macros are black boxes.
+  56 (`--seed 2` and `--seed 3`) passed on each layout (R08 and R11 for 1.0,
+  R10 and R11 for 1.1 and 1.2). The three draws check 112 windows of each
+  layout and leave 164 unchecked, most of them in the west and east macro
+  fields (R11, section 4); 20 of the 293 cells that the 1.2 ECO changed
+  lie in unchecked windows. The macros are black boxes.
+- All releases: the sign-off `rtl` check leaves 53 (1.0) and 71 (1.1, 1.2)
+  of 29,068 compare points to random cycles. The equivalence job proves
+  the routed netlists equal to the RTL in full (R11, section 3), with the
+  scan enable and test mode held at 0.
 - Control mutants that the testbench cannot see at the ports: two in 1.0
   (the starvation counter's reset value, and the control port's address
   register loading while the master holds the address), and one in 1.1
@@ -205,7 +226,7 @@ beside the 1.2 configuration's lock and design checks.
 |---|---|
 | `make all` | synthesis, layout to GDS, reports and pictures |
 | `make sim` | the twelve testbench runs in both simulators |
-| `make signoff` | the whole sign-off, the mbist power run, the named critical paths and the project's checks on the routed layout, for 1.0, then for the 1.1 ECO and the 1.2 ECO |
+| `make signoff` | the whole sign-off, the mbist power run, the named critical paths, the project's checks and the equivalence job on the routed layout, for 1.0, then for the 1.1 ECO and the 1.2 ECO |
 | `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1 and 1.2 |
 | `make eco-route` | the 1.1 ECO alone: patched sources, synthesis, logic patch and the layout stage on the 1.0 database |
 | `make r12-layout` | the 1.2 timing ECO alone, on the routed 1.1 database, with its GDS, picture and reports |
@@ -214,6 +235,7 @@ beside the 1.2 configuration's lock and design checks.
 | `make eco-bench` | the twelve runs of the 1.1 testbench on the 1.1 RTL |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make equivalence` | equivalence of a netlist with the RTL |
+| `make r12-equivalence` | equivalence of the routed 1.1 and 1.2 netlists with the 1.1 RTL, and its failure case (R11, section 3) |
 
 The flow needs the installed sign-off command `signoff`, the ASAP7 platform
 under `$FLOW_HOME`, OpenROAD, KLayout, Verilator, z3, and NumPy for the
