@@ -290,7 +290,7 @@ with frequency; this bound is an estimate, not a run (R10).
 
 Release 1.2 was signed off in R10 and again, with the release bars, in R11
 (``SIGNOFF PASS itp-1.2``). Its setup slack at SS is +8.3 ps at 1.000 ns,
-on a retire input, against the sign-off uncertainty and derates; a top
-level that adds delay to the retire inputs beyond their budget has no
-margin to spend. In R11 the equivalence job proved the routed 1.2 netlist
+on a retire input, after the sign-off uncertainty and derates. The retire
+inputs must arrive within their budget of 610 ps: the block has 8.3 ps to
+spare behind it. In R11 the equivalence job proved the routed 1.2 netlist
 equal to the 1.1 RTL with the scan enable and test mode held at 0.
