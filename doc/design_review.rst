@@ -339,3 +339,59 @@ exactly, and those marked so fail on the 1.0 RTL.
      - Reworded: entry k keeps its contents and is live, and the two free
        entries serve one folding redirect (4.2, 4.4).
      - none needed
+
+6 Review of the Square Derivative
+=================================
+
+The floorplan of release 2.0 (plan, section 10) was given, with the
+requirements, to one review that had no part in it, before any layout. It
+worked the area and pin counts against the square, the L4 hop and the
+select stage's wires at 1.000 ns, the north pin span against the lookup
+front, the BIST and macro buses against the M7 reservation, the IR drop with
+the 1.0 GHz macro powers and the spare-cell density through the plan. The
+outline, widths, heights, pin spans, L4 hop, select stage, port budgets, M7
+track count and IR estimate worked out. The faults below were found, and
+each was fixed in the plan.
+
+.. list-table:: Review of the square derivative
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The lead of an SRAM clock pin grows about 1.66 times from FF to SS, so
+       60 ps at SS is 36 ps at FF and the window is 30 to 36 ps at FF. A
+       delay buffer adds 12 to 16 ps at FF. Chooser bank 3 led by 38.6 ps
+       at FF in a trial tree, about 64 ps at SS, and one more buffer gives
+       26.5 ps. Ten of its sixteen leads fell in that band.
+     - moderate
+     - Delay buffers bring each lead near the window, and the size and
+       threshold voltage of the macro clock buffer trim it, measured at FF
+       and SS in the same loop. A lead outside the window on the routed
+       layout is trimmed again in an ECO stage (10.5).
+     - clock figures check on the routed layout at SS, TT and FF
+   * - The retire port registers ``u_updater.stage_*`` (148 flops) hang on 19
+       clock gates of about 8 bits. Moving such a register to another tree
+       net drops its gating and changes the function, so the planned move
+       fails for most port registers, as it did in 1.x.
+     - moderate
+     - A port register is moved by moving its clock gate's clock input, so
+       the whole group moves and is timed again (10.5).
+     - clock figures check; equivalence of the routed netlist with the
+       1.1 RTL
+   * - At 1,000 ps the register-to-SRAM-input limit is 857 ps, and the L2
+       estimate of 865 ps less 5 ps for the shorter wire is 3 ps over it.
+       The plan gave no limit at 1.000 ns.
+     - moderate
+     - The limits at 1.000 ns are given, and the L2 path is stated to close
+       only with the faster Vts that repair brings (10.3).
+     - sign-off setup at SS in func and mbist; critical-path reports of
+       the L2 addresses
+   * - The spare NAND2xp5 and NOR2xp33 match the flow's dont-use pattern
+       ``*xp*``, so they would be the only cells of barred masters, and a
+       later change that uses them would be repaired with that list set.
+     - minor
+     - The group takes NAND2x1 and NOR2x1 (10.7).
+     - spare cell check (group mix of the settings)

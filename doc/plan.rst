@@ -659,3 +659,195 @@ is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
    Outline                              2:1, 52% utilization     project floorplan check
    Port register skew                   55 ps                    sign-off clocks check
    ==================================== ======================== ================================
+
+10 Square Derivative
+====================
+
+10.1 Outline
+------------
+
+Release 2.0 is a new layout of the release 1.1 function for a slot of
+150.66 x 150.66 um, 13% less area than the 2:1 die, with ``clk`` at
+1.000 ns. The core is 148.50 x 148.50 um (550 rows of 0.27 um, 2,750 sites
+of 0.054 um) inside a 1.08 um margin, so the die is 22,698 um2 and the core
+22,052 um2. The 1.1 RTL synthesized at the 1.000 ns constraints gives
+A\ :sub:`c` = 4,812 um2 of standard cells (28,044 cells), and the macro
+abstracts give A\ :sub:`m` = 8,467 um2. The starting utilization is
+therefore (4,812 + 8,467) / 22,052 = 60.2%, against 52% in the 2:1 core. It
+is reported and is not a target.
+
+10.2 Floorplan
+--------------
+
+The four pairs of the 2:1 floorplan need 173 um side by side and do not fit
+the square, so they stand in two fields. The west field holds one pair whose
+columns carry the GTC banks above the chooser banks, so that eight banks face
+one collar channel. The east field holds the LHT pair and, back to back with
+it, the LTC pair. The spine between the fields holds the BIST controller and
+the history unit. The widths across the core are below.
+
+.. table:: Widths across the square core, west to east
+
+   ============ ============================== ========== =================
+   Region       Make-up                        Width (um) x from the die (um)
+   ============ ============================== ========== =================
+   West field   16.72 + 14.04 + 16.72          47.48      1.08 to 48.56
+   Spine        remainder                      22.67      48.56 to 71.23
+   LHT pair     8.36 + 14.04 + 8.36            30.76      71.23 to 101.99
+   Back gap                                    0.11
+   LTC pair     16.72 + 14.04 + 16.72          47.48      102.10 to 149.58
+   ============ ============================== ========== =================
+
+The heights of the columns and strips are below. The east columns are centred
+in height, and the west field stands against the north edge of the core.
+
+.. table:: Heights in the square core
+
+   =============================== ============================== ===========
+   Region                          Make-up                        Height (um)
+   =============================== ============================== ===========
+   West columns                    2 x 42.0 + 2 x 21.6 + gaps     129.5
+   South-west strip                below the west columns         18.4
+   East columns (LHT, LTC)         2 x 42.0 + gap                 84.1
+   North strip over the east field above the east columns         30.9
+   South strip under the east      below the east columns         33.5
+   field
+   =============================== ============================== ===========
+
+Macro bottom edges sit on multiples of 2.16 um, as in section 7.2, so the
+GTC banks stand from y 64.80 um to the core's top, the chooser banks from
+y 19.44 um, and the east columns from y 34.56 um. The east columns are
+rounded up from the centre because the updater is larger than the lookup
+front.
+
+The lookup front and the select stage stand in the north strip and the
+north end of the spine, under the lookup pins. The updater and the queue
+stand in the south strip above the retire and redirect pins. The control
+port stands in the south-west strip at the west edge, beside the west pins.
+The collar channels open to the south strip (east field) and to the
+south-west strip (west field), where the updater's write buses enter them.
+
+The L4 hop runs from the LHT capture registers to the LTC collars. Between
+the pin edge of the west LHT column (x 79.59 um) and that of the east LTC
+column (x 132.86 um) it is 53.3 um, within the 60 um of section 7.2. From the
+lookup front at the north end of the spine to the farthest SRAM inputs (the
+chooser banks at the south end of the west channel) the L2 address travels
+about 45 um east to west and 105 um north to south, against 110 um east to
+west and 50 um north to south in the 2:1 core.
+
+Every macro stands upright. The west column of each pair is mirrored (MY)
+so that its pins, on the left edge on M4, face the channel. The keep-outs,
+halos and channel densities are those of section 7.2.
+
+10.3 Limits at 1.000 ns
+-----------------------
+
+The path limits of section 8.2 at the 1,000 ps period are below. The SRAM
+input limit charges the largest lead that section 10.5 allows at SS.
+
+.. table:: Limits at 1.000 ns
+
+   =========================== ============================== ==========
+   Path                        Derivation                     Limit (ps)
+   =========================== ============================== ==========
+   Register to register        1,000 - 33 - 30                937
+   Register to SRAM input      1,000 - 33 - 50 - 60 (lead)    857
+   North input to register     1,000 - 445 - 33 - 30          492
+   Register to north output    1,000 - 500 - 33               467
+   South input to register     1,000 - 610 - 33 - 30          327
+   Register to south output    1,000 - 610 - 33               357
+   =========================== ============================== ==========
+
+The L2 estimate of section 8.3 is 865 ps. The shorter wire of the square
+saves about 5 ps, which leaves it about 3 ps over the SRAM input limit. As in
+release 1.2, the L2 path closes only with the faster threshold voltages that
+repair brings in, within the SLVT share of the specification.
+
+10.4 Pins
+---------
+
+The pins keep the edges of section 7.3. On the north and south edges they
+keep off the west field, whose columns reach the north edge of the core, so
+the lookup, retire and redirect pins lie over the strips where their logic
+stands.
+
+.. table:: Pins of the square derivative by edge
+
+   ======================= ====== ===== ===== ========================= =========
+   Group                   Edge   Layer Pins  Span                      Needed
+   ======================= ====== ===== ===== ========================= =========
+   clk, rst_n              north  M5    2     centre (x 75.33 um)
+   Lookup                  north  M5    189   x 52 to 146 um, 94 um     18.1 um
+   Retire and redirect     south  M5    235   x 52 to 146 um, 94 um     22.6 um
+   Control, scan and BIST  west   M4    116   below the west columns,   11.1 um
+                                              17.3 um
+   ======================= ====== ===== ===== ========================= =========
+
+10.5 Clock tree
+---------------
+
+The tree enters at the north centre and is built for every register as in
+section 7.4. Two figures that the 2:1 layout missed are targets of the
+derivative, each measured on the routed layout at every corner.
+
+- The lookup, retire and redirect port registers lie within 25 ps of the mean
+  clock arrival. Many of them hang on clock gates of about 8 bits, whose
+  output net has no other tree net that keeps the enable. A port register
+  far from the mean is therefore moved by moving the clock input of its
+  gate, so the whole group moves and all its registers are timed again.
+- Every SRAM clock pin leads its collar registers by at least 30 ps at FF and
+  by at most 60 ps at SS. The lead is a difference of two tree latencies, so
+  it grows about 1.7 times from FF to SS, and the window is only about 30 to
+  36 ps at FF. A delay buffer adds 12 to 16 ps at FF, which is too coarse.
+  Each macro clock buffer hangs on an early tree net, delay buffers are added
+  while the SS lead is more than 10 ps over the window, and the size and
+  threshold voltage of the macro buffer then trim the lead, measured at both
+  corners in the same loop. The routed layout is measured again and a lead
+  outside the window is trimmed by the same means in an ECO stage.
+
+10.6 Power grid and M7 reservation
+----------------------------------
+
+The grid and the M7 reservation are those of sections 7.5 and 7.6. Every
+third M7 track from the die's left edge is reserved, and power takes 2 of
+every 14 kept M7 tracks. M8 and M9 carry straps of 1.6 um at a 10 um pitch,
+with the supply pins on M9.
+
+The macro power at 1.0 GHz is the specification's 900 MHz figure scaled by
+1000/900 and rounded up, with every macro active: 8 x 4.45 mW + 8 x 2.78 mW =
+57.8 mW, about 92 mA at 0.63 V. This is 11% more than in section 7.7 on 13%
+less area, so the grid carries 28% more macro current per unit area. The 2:1
+grid dropped 1.20% at 1.2, so the derivative is expected to stay under 2%
+against the 3% of the specification.
+
+10.7 Spare cells
+----------------
+
+Spare cells serve later metal-only changes. They stand in groups of the same
+mix, placed and fixed before global placement and kept by every later step.
+The kit has no two-input mux cell, so an AO22 with one of the group's
+inverters on its select serves as one. Every cell of the group is one that
+the flow may use, so that a later change can be repaired with the same
+cell list.
+
+.. table:: Spare cell group
+
+   ============================ =============== =====
+   Function                     Cell            Count
+   ============================ =============== =====
+   Two-input NAND               NAND2x1         1
+   Two-input NOR                NOR2x1          1
+   Inverter                     INVx1           2
+   Buffer                       BUFx2           1
+   AND-OR                       AO21x1          1
+   Two-input mux (with an INV)  AO22x1          1
+   Scan flop                    SDFHx1          1
+   Tie for the inputs           TIELOx1         1
+   ============================ =============== =====
+
+Groups lie on a grid of 22 um over the standard-cell area, where a grid point
+falls outside every macro and its halo, and every 28 um along the centre line
+of each collar channel. This gives 35 groups and 280 spare cells, about 0.9%
+of the placed cells, and puts every standard-cell site of the core within
+about 20 um of a group. Each group is named ``spare_<n>`` and its cells ``spare_<n>_<cell>``.
+The spare flop stays off the scan chains, and its clock pin is tied low.
