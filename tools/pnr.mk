@@ -15,7 +15,17 @@ PNR_SDC_FUNC  ?= constraints/itp_func.sdc
 PNR_SDC_MBIST ?= constraints/itp_mbist.sdc
 PNR_SDC_SHIFT ?= constraints/itp_shift.sdc
 PNR_HOOKS     ?= tools/pnr_hooks.tcl
-PNR_COMMON    := flow/settings.tcl
+
+# A derivative layout names its own settings, macro and clock tree scripts
+# and a stage ahead of global placement.
+PNR_VARIANT_SETTINGS ?=
+PNR_MACROS_TCL       ?= flow/macros.tcl
+PNR_CTS_TCL          ?= flow/cts.tcl
+PNR_PLACE_START      ?= 6_scan_swap
+PNR_FINISH_FROM      ?= 14_eco_shift
+export PNR_VARIANT_SETTINGS PNR_PLACE_START
+
+PNR_COMMON    := flow/settings.tcl $(PNR_VARIANT_SETTINGS)
 ROUTE_COMMON  := $(PNR_COMMON) flow/route_settings.tcl $(PNR_HOOKS)
 
 # Files that the mode constraints source
@@ -34,8 +44,8 @@ PNR_RUN = mkdir -p $(PNR_DIR)/logs && $(PNR_ENV) $(PNR_CMD)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/m7_reserve.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/1_floorplan.odb flow/macros.tcl $(PNR_COMMON)
-	$(PNR_RUN) -log $(PNR_DIR)/logs/2_macros.log flow/macros.tcl
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_MACROS_TCL) $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/2_macros.log $(PNR_MACROS_TCL)
 
 $(PNR_DIR)/3_taps.odb: $(PNR_DIR)/2_macros.odb flow/taps.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/3_taps.log flow/taps.tcl
@@ -49,7 +59,10 @@ $(PNR_DIR)/5_pins.odb: $(PNR_DIR)/4_pdn.odb flow/pins.tcl $(PNR_COMMON)
 $(PNR_DIR)/6_scan_swap.odb: $(PNR_DIR)/5_pins.odb flow/scan_swap.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/6_scan_swap.log flow/scan_swap.tcl
 
-$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/6_scan_swap.odb flow/global_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(PNR_COMMON)
+$(PNR_DIR)/6_spares.odb: $(PNR_DIR)/6_scan_swap.odb flow/spares.tcl $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/6_spares.log flow/spares.tcl
+
+$(PNR_DIR)/7_global_place.odb: $(PNR_DIR)/$(PNR_PLACE_START).odb flow/global_place.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/7_global_place.log flow/global_place.tcl
 
 $(PNR_DIR)/8_scan_stitch.odb: $(PNR_DIR)/7_global_place.odb flow/scan_stitch.tcl $(PNR_COMMON)
@@ -65,8 +78,8 @@ $(PNR_DIR)/reports/place_%.txt: $(PNR_DIR)/9_detail_place.odb flow/report_place.
 # Clock tree to final database
 # ----------------------------------------------------------------------------
 
-$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_detail_place.odb flow/cts.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
-	$(PNR_RUN) -log $(PNR_DIR)/logs/10_cts.log flow/cts.tcl
+$(PNR_DIR)/10_cts.odb: $(PNR_DIR)/9_detail_place.odb $(PNR_CTS_TCL) $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/10_cts.log $(PNR_CTS_TCL)
 
 $(PNR_DIR)/11_global_route.odb: $(PNR_DIR)/10_cts.odb flow/global_route.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/11_global_route.log flow/global_route.tcl
@@ -84,8 +97,12 @@ $(PNR_DIR)/14_eco_shift.odb: $(PNR_DIR)/13_eco_func.odb flow/eco.tcl $(PNR_SDC_S
 	mkdir -p $(PNR_DIR)/logs && ECO_MODE=shift ECO_FROM=13_eco_func ECO_TO=14_eco_shift \
 	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/14_eco_shift.log flow/eco.tcl
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/14_eco_shift.odb flow/finish.tcl $(ROUTE_COMMON)
-	$(PNR_RUN) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
+# A derivative trims its SRAM clock leads on the routed database.
+$(PNR_DIR)/15_lead_trim.odb: $(PNR_DIR)/14_eco_shift.odb flow/lead_trim.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/15_lead_trim.log flow/lead_trim.tcl
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/$(PNR_FINISH_FROM).odb flow/finish.tcl $(ROUTE_COMMON)
+	PNR_ROUTED=$(PNR_FINISH_FROM) $(PNR_RUN) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
 
 $(PNR_DIR)/reports/route_final_%.txt: $(PNR_DIR)/final.odb flow/report_route.tcl $(ROUTE_COMMON) \
     $(PNR_SDC_FUNC) $(PNR_SDC_MBIST) $(PNR_SDC_SHIFT) $(PNR_SDC_SOURCED)
