@@ -38,6 +38,8 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/release12.mk
 include eco/release12.mk
+include tools/release20.mk
+include flow/release20.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def

@@ -46,9 +46,14 @@ foreach inst [$block getInsts] {
 
 # Height is rounded to whole rows and width to whole sites, so the
 # utilization lands within a few hundredths of a percent of the target.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_target / $core_aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+# A slot that fixes the core takes its size as given.
+if {[info exists core_fixed]} {
+  lassign $core_fixed core_width core_height
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {$row_height * round(sqrt($core_target / $core_aspect) / $row_height)}]
+  set core_width  [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set core_right  [expr {$core_margin + $core_width}]

@@ -8,7 +8,9 @@ set_thread_count $thread_count
 foreach file [corner_libraries SS] {
   read_liberty $file
 }
-read_db $build_dir/6_scan_swap.odb
+# A derivative may add a stage ahead of this one.
+set place_start [expr {[info exists ::env(PNR_PLACE_START)] ? $::env(PNR_PLACE_START) : "6_scan_swap"}]
+read_db $build_dir/$place_start.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

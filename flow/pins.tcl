@@ -41,16 +41,22 @@ place_pin -pin_name rst_n -layer $pin_layer_ns -location [list [expr {$centre_x 
 # ----------------------------------------------------------------------------
 
 set half [expr {$pin_span_north * $die_width / 2}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre_x - $half}] [expr {$centre_x + $half}]] \
-  -pin_names [port_names {lu_*}]
+set north [list [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
+if {[info exists pin_region_north]} {
+  set north $pin_region_north
+}
+set_io_pin_constraint -region [format "top:%.3f-%.3f" {*}$north] -pin_names [port_names {lu_*}]
 
 # ----------------------------------------------------------------------------
 # Retire and redirect, south
 # ----------------------------------------------------------------------------
 
 set half [expr {$pin_span_south * $die_width / 2}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre_x - $half}] [expr {$centre_x + $half}]] \
-  -pin_names [port_names {rt_* redir_*}]
+set south [list [expr {$centre_x - $half}] [expr {$centre_x + $half}]]
+if {[info exists pin_region_south]} {
+  set south $pin_region_south
+}
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" {*}$south] -pin_names [port_names {rt_* redir_*}]
 
 # ----------------------------------------------------------------------------
 # Control port, scan and BIST, west

@@ -56,15 +56,16 @@ proc clock_arrival {pin corner} {
   return ""
 }
 
-# Mean FF arrival at the registers that start paths into a macro's inputs
-proc launch_arrival {inst_name} {
+# Mean arrival at the registers that start paths into a macro's inputs, at
+# FF unless another corner is named
+proc launch_arrival {inst_name {corner ff}} {
   set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
   set arrivals {}
   foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
     if {[get_property [$pin instance] is_macro] || ![sta::is_clock $pin]} {
       continue
     }
-    set arrival [clock_arrival $pin ff]
+    set arrival [clock_arrival $pin $corner]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -141,3 +142,8 @@ set filler_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_
 set supply_voltage       0.63
 set m8_resistance        8.4e-3
 set m9_resistance        8.9e-3
+
+# A derivative layout replaces some of the values above with its own.
+if {[info exists ::env(PNR_VARIANT_SETTINGS)] && $::env(PNR_VARIANT_SETTINGS) ne ""} {
+  source $::env(PNR_VARIANT_SETTINGS)
+}

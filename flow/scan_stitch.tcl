@@ -17,9 +17,10 @@ set db    [ord::get_db]
 # Scan flops by location
 # ----------------------------------------------------------------------------
 
+# Spare flops of a derivative stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }

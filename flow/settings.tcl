@@ -136,3 +136,12 @@ set scan_sync_first    {*sync*meta_q*}
 set place_density      0.62
 set place_seed         1
 set detail_max_move    {20 10}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+
+# A derivative layout replaces some of the values above with its own.
+if {[info exists ::env(PNR_VARIANT_SETTINGS)] && $::env(PNR_VARIANT_SETTINGS) ne ""} {
+  source $::env(PNR_VARIANT_SETTINGS)
+}

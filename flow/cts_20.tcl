@@ -1,0 +1,300 @@
+# ============================================================================
+# cts_20.tcl
+# Clock trees, SRAM clock lead and timing repair of the derivative
+# ============================================================================
+
+source flow/route_settings.tcl
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+load_corners
+read_db $build_dir/9_detail_place.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_clock_layer}-${max_signal_layer}
+run_hook cts_start
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports passes by the test pins, which are constant in this mode but
+# switch in the others, so every port left without a buffer of its own gets
+# one here.
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk cfg_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getType] eq "CORE"
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name port_buffer
+}
+detailed_placement -max_displacement $detail_max_move
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own, which can
+# arrive far early. They are taken off here and hung on the register tree.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getName]
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# Tree nets of clk that a macro may hang on, with the FF arrival at their
+# driver and its place
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$output eq "NULL" || $net eq "NULL"} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins [$inst getName]/Y] ff]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend taps [list $net $arrival $x $y]
+}
+
+# Each macro gets a clock buffer of its own beside its pin, so that the
+# tree net it hangs on sees one small load and no long wire. Launch times
+# are taken before any buffer loads the tree.
+set launches {}
+foreach name $srams {
+  dict set launches $name [launch_arrival $name]
+}
+set buffers {}
+foreach name $srams {
+  set inst  [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set location [list [expr {double($pin_x) / $dbu + 2.0 * $side}] [expr {double($pin_y) / $dbu}]]
+  set net [odb::dbNet_create $block "sram_clock_$name"]
+  $iterm connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$name"]
+  $buffer setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  dict set buffers $name $buffer
+}
+global_connect
+
+# The buffer input hangs on the nearest tree net that arrives well before
+# the aim, and delay buffers are then put ahead of it one at a time until
+# the lead falls inside the window. Wire and load on the chosen net are not
+# known ahead, so every step is measured.
+foreach name [dict keys $buffers] {
+  set buffer [dict get $buffers $name]
+  set latest [expr {[dict get $launches $name] - $sram_lead_aim - $sram_tap_early}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$arrival <= $latest && $distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net arrives before [format %.1f $latest] ps for $name"
+  }
+  [$buffer findITerm A] connect $best
+}
+estimate_parasitics -placement
+
+# The lead grows about 1.7 times from FF to SS, so the window of 30 ps at
+# FF and 60 ps at SS leaves only some 6 ps at FF. Whole delay buffers bring
+# each lead just above the window, and the size of the macro buffer then
+# trims it, measured at both corners.
+# The launching registers of each macro are found once.
+set launchers {}
+foreach name $srams {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property [$pin instance] is_macro] && [sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  dict set launchers $name $pins
+}
+
+proc sram_lead {name corner} {
+  global launchers
+  set arrivals {}
+  foreach pin [dict get $launchers $name] {
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$mean - [clock_arrival [get_pins $name/clk] $corner]}]
+}
+proc sram_leads {name} {
+  return [list [sram_lead $name ff] [sram_lead $name ss]]
+}
+proc lead_margin {leads} {
+  global sram_lead_min sram_lead_max
+  lassign $leads ff ss
+  return [expr {min($ff - $sram_lead_min, $sram_lead_max - $ss)}]
+}
+
+set delays {}
+set unsettled [dict keys $buffers]
+for {set round 0} {$round < $sram_lead_rounds && [llength $unsettled]} {incr round} {
+  set late {}
+  foreach name $unsettled {
+    if {[sram_lead $name ss] > $sram_lead_max + $sram_lead_tolerance} {
+      set buffer [dict get $buffers $name]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list [get_pins [$buffer getName]/A]] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      dict incr delays $name
+      lappend late $name
+    }
+  }
+  estimate_parasitics -placement
+  set unsettled $late
+}
+
+# The lead is a small difference of two long latencies, so the SS to FF
+# ratio of the macro path sets whether the window can be met at all. The
+# Vt of the delay buffers changes that ratio, and the macro buffer's size
+# and Vt then set the lead.
+proc delay_chain {buffer} {
+  set chain {}
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clock_delay* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+set db [ord::get_db]
+foreach name $srams {
+  set buffer [dict get $buffers $name]
+  set chain [delay_chain $buffer]
+  set best [list [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
+  set best_margin [lead_margin [sram_leads $name]]
+  foreach delay_master $sram_delay_buffers {
+    foreach delay $chain {
+      $delay swapMaster [$db findMaster $delay_master]
+    }
+    foreach size $sram_clock_sizes {
+      $buffer swapMaster [$db findMaster $size]
+      set margin [lead_margin [sram_leads $name]]
+      if {$margin > $best_margin} {
+        set best_margin $margin
+        set best [list [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
+      }
+    }
+  }
+  lassign $best buffer_master delay_masters
+  $buffer swapMaster $buffer_master
+  foreach delay $chain master $delay_masters {
+    $delay swapMaster $master
+  }
+  puts [format "%s: %s after %d delay buffers, margin %.1f ps" $name [$buffer_master getName] \
+    [llength $chain] $best_margin]
+}
+estimate_parasitics -placement
+
+set leads {}
+foreach name $srams {
+  dict set launches $name [launch_arrival $name]
+  dict set leads $name [sram_leads $name]
+}
+
+set report [open $build_dir/reports/sram_lead.txt w]
+puts $report [format "%-44s %9s %9s %9s %6s  %s" macro launch_ps lead_ff lead_ss delays buffer]
+dict for {name launch} $launches {
+  lassign [dict get $leads $name] lead_ff lead_ss
+  set count [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %6d  %s" $name $launch $lead_ff $lead_ss $count \
+    [[[dict get $buffers $name] getMaster] getName]]
+  if {$lead_ff < $sram_lead_min || $lead_ss > $sram_lead_max} {
+    puts "Warning: $name leads its launching registers by [format "%.1f ps at FF and %.1f ps at SS" $lead_ff $lead_ss]"
+  }
+}
+close $report
+detailed_placement -max_displacement $detail_max_move
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -corner ss
+report_clock_skew -corner ff
+report_slack
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement -max_displacement $detail_max_move
+check_placement -verbose
+estimate_parasitics -placement
+
+report_slack
+
+write_db  $build_dir/10_cts.odb
+write_def $build_dir/10_cts.def

@@ -1,0 +1,145 @@
+# ============================================================================
+# lead_trim.tcl
+# SRAM clock lead trimmed by Vt swaps on the routed database
+# ============================================================================
+
+source flow/route_settings.tcl
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+set source [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "14_eco_shift"}]
+set target [expr {[info exists ::env(TRIM_TO)] ? $::env(TRIM_TO) : "15_lead_trim"}]
+
+load_corners
+read_db $build_dir/$source.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_slack
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Leads on the routed layout
+# ----------------------------------------------------------------------------
+
+set srams {}
+set launchers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  lappend srams $name
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![get_property [$pin instance] is_macro] && [sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  dict set launchers $name $pins
+}
+
+proc sram_lead {name corner} {
+  global launchers
+  set arrivals {}
+  foreach pin [dict get $launchers $name] {
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$mean - [clock_arrival [get_pins $name/clk] $corner]}]
+}
+proc lead_margin {name} {
+  global sram_lead_min sram_lead_max
+  return [expr {min([sram_lead $name ff] - $sram_lead_min, $sram_lead_max - [sram_lead $name ss])}]
+}
+
+# Buffers between the tree and a macro's clock pin, the macro buffer first
+proc clock_chain {name} {
+  set chain {}
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clock_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# ----------------------------------------------------------------------------
+# Trim
+# ----------------------------------------------------------------------------
+
+# A Vt swap keeps the footprint and the pins, so no wire changes. Each
+# buffer of the chain takes in turn the Vt that gives the widest margin,
+# over as many sweeps as the settings allow.
+proc vt_masters {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base vt]} {
+    return [list $master]
+  }
+  set masters {}
+  foreach flavour {R L SL} {
+    set other [[ord::get_db] findMaster $base$flavour]
+    if {$other ne "NULL"} {
+      lappend masters $other
+    }
+  }
+  return $masters
+}
+
+set report [open $build_dir/reports/sram_lead_trim.txt w]
+puts $report [format "%-44s %9s %9s %9s %9s %6s" macro before_ff before_ss after_ff after_ss swaps]
+set total_swaps 0
+foreach name $srams {
+  set before [list [sram_lead $name ff] [sram_lead $name ss]]
+  set swaps 0
+  if {[lead_margin $name] < $sram_trim_margin} {
+    for {set sweep 0} {$sweep < $sram_trim_sweeps} {incr sweep} {
+      set changed 0
+      foreach buffer [clock_chain $name] {
+        set start [$buffer getMaster]
+        set best $start
+        set best_margin [lead_margin $name]
+        foreach master [vt_masters $start] {
+          $buffer swapMaster $master
+          set margin [lead_margin $name]
+          if {$margin > $best_margin + 0.05} {
+            set best $master
+            set best_margin $margin
+          }
+        }
+        $buffer swapMaster $best
+        if {$best ne $start} {
+          incr swaps
+          set changed 1
+        }
+      }
+      if {!$changed} {
+        break
+      }
+    }
+  }
+  incr total_swaps $swaps
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %9.1f %6d" $name {*}$before \
+    [sram_lead $name ff] [sram_lead $name ss] $swaps]
+}
+close $report
+puts "lead trim: $total_swaps Vt swaps"
+report_slack
+
+write_db  $build_dir/$target.odb
+write_def $build_dir/$target.def
