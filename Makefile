@@ -73,6 +73,7 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=build/equivalence-routed
 	$(MAKE) eco-signoff
 	$(MAKE) r12-signoff
+	$(MAKE) r20-signoff
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -80,22 +81,24 @@ signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-report
 
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session
-# Views of release 1.0 in build/handoff, then those of releases 1.1 and 1.2
-# in build/handoff-1.1 and build/handoff-1.2, which second makes build with
+# Views of release 1.0 in build/handoff, then those of releases 1.1, 1.2
+# and 2.0 in build/handoff-1.1, -1.2 and -2.0, which second makes build with
 # these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
-ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR)),)
+ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR)),)
 	$(MAKE) eco-handoff
 	$(MAKE) r12-handoff
+	$(MAKE) r20-handoff
 endif
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks, the layout, the 1.1 bench and the 1.2 configuration's
-# lock and design checks run side by side (make -j3 ci)
-ci: ci-function ci-layout eco-ci r12-ci
+# The function checks, the layout, the 1.1 bench, the 1.2 configuration's
+# lock and design checks and the 2.0 flow through placement run side by
+# side (make -j4 ci)
+ci: ci-function ci-layout eco-ci r12-ci r20-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -110,4 +113,5 @@ clean:
 	rm -rf build/synth build/equivalence build/equivalence-routed build/pnr build/tb build/checks build/handoff build/signoff build/signoff-ci build/signoff-early \
 	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir \
 	    build/eco12 build/handoff-1.2 build/signoff-12-ci build/signoff-12-mbist-ir build/update-trial \
-	    build/signoff-update-trial
+	    build/signoff-update-trial build/r20 build/handoff-2.0 build/signoff-20-ci build/signoff-20-early \
+	    build/signoff-20-mbist-ir $(wildcard build/signoff-20-drc-*)
