@@ -102,7 +102,7 @@ $(PNR_DIR)/15_lead_trim.odb: $(PNR_DIR)/14_eco_shift.odb flow/lead_trim.tcl $(PN
 	$(PNR_RUN) -log $(PNR_DIR)/logs/15_lead_trim.log flow/lead_trim.tcl
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(PNR_FINISH_FROM).odb flow/finish.tcl $(ROUTE_COMMON)
-	PNR_ROUTED=$(PNR_FINISH_FROM) $(PNR_RUN) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
+	mkdir -p $(PNR_DIR)/logs && PNR_ROUTED=$(PNR_FINISH_FROM) $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
 
 $(PNR_DIR)/reports/route_final_%.txt: $(PNR_DIR)/final.odb flow/report_route.tcl $(ROUTE_COMMON) \
     $(PNR_SDC_FUNC) $(PNR_SDC_MBIST) $(PNR_SDC_SHIFT) $(PNR_SDC_SOURCED)
