@@ -30,6 +30,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/release20.mk
 include tools/checks_sim.mk
 include flow/flow.mk
 include flow/route.mk

@@ -53,19 +53,22 @@ class Unreadable(Exception):
 # Settings
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(path, variant=None):
+    # A derivative's file replaces the values of the base settings, as the
+    # flow sources it last.
     settings = {}
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Unreadable(f"settings: {error}")
-    for line in text.splitlines():
-        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-        if match and not match.group(2).startswith("["):
-            value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1].split()
-            settings[match.group(1)] = value
+    for source in [path] + ([variant] if variant else []):
+        try:
+            text = open(source).read()
+        except OSError as error:
+            raise Unreadable(f"settings: {error}")
+        for line in text.splitlines():
+            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if match and not match.group(2).startswith("["):
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                settings[match.group(1)] = value
     needed = ["core_utilization", "core_aspect", "macro_halo", "channel_width",
               "m7_pitch", "m7_first_track", "m7_width", "m7_spacing",
               "m7_reserve_period", "m7_reserved_index", "scan_chain_count",
@@ -74,6 +77,9 @@ def read_settings(path):
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"settings: {', '.join(missing)} not found in {path}")
+    for name in ("core_fixed", "pin_region_north", "pin_region_south"):
+        if name in settings and (not isinstance(settings[name], list) or len(settings[name]) != 2):
+            raise Unreadable(f"settings: {name} is not a pair of numbers")
     return settings
 
 
@@ -808,12 +814,41 @@ def check_outline(result, settings, design, stage):
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
     aspect = width / height
-    target = float(settings["core_aspect"])
-    result.report(f"{stage} outline", abs(aspect - target) <= ASPECT_TOLERANCE,
-                  f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (target {target})")
+    if "core_fixed" in settings:
+        check_fixed_outline(result, settings, design, stage, (x0, y0, x1, y1))
+    else:
+        target = float(settings["core_aspect"])
+        result.report(f"{stage} outline", abs(aspect - target) <= ASPECT_TOLERANCE,
+                      f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (target {target})")
     cells, fill, macros = area_um2(design)
     core = width * height
     return 100.0 * (cells + macros) / core, 100.0 * fill / core, width, height
+
+
+def check_fixed_outline(result, settings, design, stage, core):
+    # The slot gives the core, so its size is held exactly, and the die is
+    # the core with the margin on every side.
+    dbu = design.dbu
+    fixed_width, fixed_height = (float(value) for value in settings["core_fixed"])
+    margin = float(settings["core_margin"])
+    x0, y0, x1, y1 = core
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    die_width = (design.die[2] - design.die[0]) / dbu
+    die_height = (design.die[3] - design.die[1]) / dbu
+    left, bottom = (x0 - design.die[0]) / dbu, (y0 - design.die[1]) / dbu
+    right, top = (design.die[2] - x1) / dbu, (design.die[3] - y1) / dbu
+    core_ok = abs(width - fixed_width) < 0.5 / dbu and abs(height - fixed_height) < 0.5 / dbu
+    die_ok = (abs(die_width - fixed_width - 2 * margin) < 0.5 / dbu
+              and abs(die_height - fixed_height - 2 * margin) < 0.5 / dbu
+              and max(abs(edge - margin) for edge in (left, bottom, right, top)) < 0.5 / dbu)
+    target_aspect = fixed_width / fixed_height
+    shape = "square" if abs(target_aspect - 1) < 1e-9 else f"aspect {target_aspect:.3f}"
+    result.report(f"{stage} outline", core_ok and abs(width / height - target_aspect) <= ASPECT_TOLERANCE,
+                  f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f} "
+                  f"(fixed {fixed_width:.3f} x {fixed_height:.3f} um, {shape})")
+    result.report(f"{stage} die", die_ok,
+                  f"die {die_width:.3f} x {die_height:.3f} um, margins {left:.3f} {bottom:.3f} {right:.3f} {top:.3f} um "
+                  f"(core and {margin} um on each side: {fixed_width + 2 * margin:.3f} x {fixed_height + 2 * margin:.3f} um)")
 
 
 def check_fill(result, design):
@@ -838,6 +873,13 @@ def check_macros(result, settings, design):
                 continue
             width, height = (value * dbu for value in sizes[master])
             macros[name] = (master, location[0], location[1], location[0] + width, location[1] + height, orient)
+    line = "centre line"
+    if "core_fixed" in settings and macros:
+        # A core that the slot gives need not have the spine at its centre,
+        # so the fields are split at the spine, the widest gap between columns.
+        die_centre, spine = spine_centre(macros.values())
+        line = "spine centre"
+        print(f"INFO spine from x {spine[0] / dbu:.2f} to {spine[1] / dbu:.2f} um, {(spine[1] - spine[0]) / dbu:.2f} um wide")
 
     for table, (master, field) in TABLES.items():
         banks = [name for name, macro in macros.items() if table in name and macro[0] == master]
@@ -857,7 +899,7 @@ def check_macros(result, settings, design):
         lht_gap = min(abs((m[1] + m[3]) / 2 - die_centre) for m in lht) / dbu
         ltc_gap = min(abs((m[1] + m[3]) / 2 - die_centre) for m in ltc) / dbu
         result.report("LHT nearest the spine", lht_gap < ltc_gap,
-                      f"LHT {lht_gap:.1f} um and LTC {ltc_gap:.1f} um from the centre line")
+                      f"LHT {lht_gap:.1f} um and LTC {ltc_gap:.1f} um from the {line}")
         lht_pins = [m[1] if m[5] == "N" else m[3] for m in lht]
         ltc_pins = [m[1] if m[5] == "N" else m[3] for m in ltc]
         hop = max(abs(a - b) for a in lht_pins for b in ltc_pins) / dbu
@@ -878,6 +920,20 @@ def check_macros(result, settings, design):
     result.report("pins face channels", not blocked,
                   "every pin edge faces a full channel" if not blocked else f"pin edge blocked: {sorted(set(blocked))}")
     return macros
+
+
+def spine_centre(macros):
+    spans = sorted((left, right) for _, left, _, right, _, _ in macros)
+    merged = [list(spans[0])]
+    for left, right in spans[1:]:
+        if left <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], right)
+        else:
+            merged.append([left, right])
+    if len(merged) < 2:
+        raise Unreadable("the macros leave no gap between columns")
+    gap = max(((a[1], b[0]) for a, b in zip(merged, merged[1:])), key=lambda pair: pair[1] - pair[0])
+    return (gap[0] + gap[1]) / 2, gap
 
 
 def check_keepouts(result, settings, design, macros):
@@ -934,6 +990,23 @@ def check_pins(result, settings, design):
         if pin is None or pin["location"] is None or abs(pin["location"][0] - centre) > CENTRE_TOLERANCE * (x1 - x0):
             off.append(name)
     result.report("clock and reset at north centre", not off, "within 2% of the centre" if not off else f"off centre: {off}")
+
+    for edge, setting, patterns in (("north", "pin_region_north", ("lu_*",)), ("south", "pin_region_south", SOUTH)):
+        if setting not in settings:
+            continue
+        low, high = (float(value) for value in settings[setting])
+        outside = []
+        count = 0
+        for name, pin in design.pins.items():
+            if pin["supply"] or pin["location"] is None or not matches(name, patterns):
+                continue
+            count += 1
+            x = (pin["location"][0] - x0) / design.dbu
+            if not low - 1e-3 <= x <= high + 1e-3:
+                outside.append(f"{name} at x {x:.2f}")
+        result.report(f"{edge} pin span", count > 0 and not outside,
+                      f"{count} pins within x {low} to {high} um" if count and not outside
+                      else (f"no {edge} pin found" if not count else f"{len(outside)} outside x {low} to {high} um: {outside[:5]}"))
 
 
 def check_layers(result, settings, design, routed):
@@ -1046,6 +1119,11 @@ def check_chains(result, settings, design):
     count = int(settings["scan_chain_count"])
     masters = {name: master for name, (master, _, _) in design.components.items()}
     flops = {name for name, master in masters.items() if master.startswith(SCAN_FLOP)}
+    # Spare flops stay off the chains, their inputs tied.
+    spares = set()
+    if "spare_prefix" in settings:
+        spares = {name for name in flops if name.startswith(settings["spare_prefix"])}
+        flops -= spares
     chained = set()
     lengths = []
     problems = []
@@ -1089,8 +1167,18 @@ def check_chains(result, settings, design):
                   f"{count} chains intact from scan_in to scan_out" if not problems
                   else f"{len(problems)} of {count} broken: {'; '.join(problems[:4])}")
     missing = flops - chained
-    result.report("scan coverage", not missing, f"{len(chained)} of {len(flops)} scan flops on chains"
-                  if not missing else f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
+    if spares:
+        stitched = sorted(spares & chained)
+        result.report("scan coverage", not missing and not stitched,
+                      f"{len(chained)} of {len(flops)} scan flops on chains, {len(spares)} spare flops off them"
+                      if not missing and not stitched
+                      else "; ".join(part for part in (f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}"
+                                                       if missing else "",
+                                                       f"{len(stitched)} spare flops on chains, first {stitched[0]}"
+                                                       if stitched else "") if part))
+    else:
+        result.report("scan coverage", not missing, f"{len(chained)} of {len(flops)} scan flops on chains"
+                      if not missing else f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
     if lengths and max(lengths) > 0:
         spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
         limit = float(settings["scan_balance_pct"])
@@ -1103,6 +1191,7 @@ def check_chains(result, settings, design):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed itp to its floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--variant", help="a derivative's settings, which replace values of --settings")
     parser.add_argument("--floorplan", default="build/pnr/1_floorplan.def")
     layouts = parser.add_mutually_exclusive_group()
     layouts.add_argument("--placed", help="placed DEF (build/pnr/9_detail_place.def when no layout is given)")
@@ -1116,15 +1205,19 @@ def main():
 
     result = Result()
     try:
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings, arguments.variant)
         library = read_lef(arguments.lef_dir)
         floorplan = read_def(arguments.floorplan, library)
         layout = read_def(layout_path, library)
 
         utilization, _, width, height = check_outline(result, settings, floorplan, "floorplan")
-        target = 100.0 * float(settings["core_utilization"])
-        result.report("starting utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
-                      f"{utilization:.2f}% of a {width:.2f} x {height:.2f} um core (target {target:.0f}%)")
+        if "core_fixed" in settings:
+            print(f"INFO starting utilization {utilization:.2f}% of a {width:.2f} x {height:.2f} um core, "
+                  "not held for a fixed core")
+        else:
+            target = 100.0 * float(settings["core_utilization"])
+            result.report("starting utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
+                          f"{utilization:.2f}% of a {width:.2f} x {height:.2f} um core (target {target:.0f}%)")
         layout_utilization, fill, _, _ = check_outline(result, settings, layout, stage)
         if routed:
             # Fill takes every free site, so the routed figure is given
