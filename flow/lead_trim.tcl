@@ -84,9 +84,9 @@ proc clock_chain {name} {
 # Trim
 # ----------------------------------------------------------------------------
 
-# A Vt swap keeps the footprint and the pins, so no wire changes. Each
-# buffer of the chain takes in turn the Vt that gives the widest margin,
-# over as many sweeps as the settings allow.
+# A Vt swap keeps the footprint and the pins, so no wire changes. Every
+# combination of Vts over the chain is tried, and the one with the widest
+# margin at FF and SS is kept.
 proc vt_masters {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base vt]} {
     return [list $master]
@@ -101,6 +101,20 @@ proc vt_masters {master} {
   return $masters
 }
 
+# Every list that takes one item from each list given
+proc combinations {lists} {
+  if {![llength $lists]} {
+    return [list {}]
+  }
+  set result {}
+  foreach rest [combinations [lrange $lists 1 end]] {
+    foreach item [lindex $lists 0] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
 set report [open $build_dir/reports/sram_lead_trim.txt w]
 puts $report [format "%-44s %9s %9s %9s %9s %6s" macro before_ff before_ss after_ff after_ss swaps]
 set total_swaps 0
@@ -108,28 +122,24 @@ foreach name $srams {
   set before [list [sram_lead $name ff] [sram_lead $name ss]]
   set swaps 0
   if {[lead_margin $name] < $sram_trim_margin} {
-    for {set sweep 0} {$sweep < $sram_trim_sweeps} {incr sweep} {
-      set changed 0
-      foreach buffer [clock_chain $name] {
-        set start [$buffer getMaster]
-        set best $start
-        set best_margin [lead_margin $name]
-        foreach master [vt_masters $start] {
-          $buffer swapMaster $master
-          set margin [lead_margin $name]
-          if {$margin > $best_margin + 0.05} {
-            set best $master
-            set best_margin $margin
-          }
-        }
-        $buffer swapMaster $best
-        if {$best ne $start} {
-          incr swaps
-          set changed 1
-        }
+    set chain [clock_chain $name]
+    set start [lmap buffer $chain {$buffer getMaster}]
+    set best $start
+    set best_margin [lead_margin $name]
+    foreach masters [combinations [lmap master $start {vt_masters $master}]] {
+      foreach buffer $chain master $masters {
+        $buffer swapMaster $master
       }
-      if {!$changed} {
-        break
+      set margin [lead_margin $name]
+      if {$margin > $best_margin + 0.05} {
+        set best $masters
+        set best_margin $margin
+      }
+    }
+    foreach buffer $chain master $best original $start {
+      $buffer swapMaster $master
+      if {$master ne $original} {
+        incr swaps
       }
     }
   }

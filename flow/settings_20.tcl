@@ -62,5 +62,4 @@ set sram_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # Lead trim on the routed database
 # ----------------------------------------------------------------------------
 
-set sram_trim_margin   3.0
-set sram_trim_sweeps   3
+set sram_trim_margin   4.0
