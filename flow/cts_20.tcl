@@ -133,8 +133,16 @@ foreach name [dict keys $buffers] {
       set best $net
     }
   }
+  # A macro whose registers sit early on the tree takes the earliest net.
   if {$best eq ""} {
-    error "no tree net arrives before [format %.1f $latest] ps for $name"
+    set earliest 1e12
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set best $net
+      }
+    }
   }
   [$buffer findITerm A] connect $best
 }
@@ -178,29 +186,6 @@ proc lead_margin {leads} {
   return [expr {min($ff - $sram_lead_min, $sram_lead_max - $ss)}]
 }
 
-set delays {}
-set unsettled [dict keys $buffers]
-for {set round 0} {$round < $sram_lead_rounds && [llength $unsettled]} {incr round} {
-  set late {}
-  foreach name $unsettled {
-    if {[sram_lead $name ss] > $sram_lead_max + $sram_lead_tolerance} {
-      set buffer [dict get $buffers $name]
-      lassign [$buffer getLocation] buffer_x buffer_y
-      insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list [get_pins [$buffer getName]/A]] \
-        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-      dict incr delays $name
-      lappend late $name
-    }
-  }
-  estimate_parasitics -placement
-  set unsettled $late
-}
-
-# The lead is a small difference of two long latencies, so the SS to FF
-# ratio of the macro path sets whether the window can be met at all. The
-# Vt of the delay buffers changes that ratio, and the macro buffer's size
-# and Vt then set the lead.
 proc delay_chain {buffer} {
   set chain {}
   set net [[$buffer findITerm A] getNet]
@@ -220,6 +205,45 @@ proc delay_chain {buffer} {
   return $chain
 }
 
+set delays {}
+set unsettled [dict keys $buffers]
+for {set round 0} {$round < $sram_lead_rounds && [llength $unsettled]} {incr round} {
+  set late {}
+  foreach name $unsettled {
+    if {[sram_lead $name ss] > $sram_lead_max + $sram_lead_tolerance} {
+      set buffer [dict get $buffers $name]
+
+      # A long wire from an early tap changes little from FF to SS, so each
+      # delay buffer goes halfway along the wire that feeds the chain,
+      # which cuts that wire where the cells' own delay can take its place.
+      set head $buffer
+      foreach delay [delay_chain $buffer] {
+        set head $delay
+      }
+      lassign [$head getLocation] head_x head_y
+      set driver_x $head_x
+      set driver_y $head_y
+      foreach iterm [[[$head findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+        }
+      }
+      set x [expr {($head_x + $driver_x) / 2.0 / $dbu}]
+      set y [expr {($head_y + $driver_y) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list [get_pins [$head getName]/A]] \
+        -location [list $x $y] -buffer_name sram_clock_delay -net_name sram_clock_delay
+      dict incr delays $name
+      lappend late $name
+    }
+  }
+  estimate_parasitics -placement
+  set unsettled $late
+}
+
+# The lead is a small difference of two long latencies, so the SS to FF
+# ratio of the macro path sets whether the window can be met at all. The
+# Vt of the delay buffers changes that ratio, and the macro buffer's size
+# and Vt then set the lead.
 set db [ord::get_db]
 foreach name $srams {
   set buffer [dict get $buffers $name]

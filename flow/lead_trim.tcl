@@ -55,9 +55,13 @@ proc sram_lead {name corner} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   return [expr {$mean - [clock_arrival [get_pins $name/clk] $corner]}]
 }
+# The router's extraction reads the GTC leads 1.3 to 2.1 ps longer at FF
+# and 1.6 to 2.6 ps longer at SS than sign-off's (run record R13), so the
+# trim aims inside the window by these guards.
 proc lead_margin {name} {
-  global sram_lead_min sram_lead_max
-  return [expr {min([sram_lead $name ff] - $sram_lead_min, $sram_lead_max - [sram_lead $name ss])}]
+  global sram_lead_min sram_lead_max sram_trim_guard_ff sram_trim_guard_ss
+  return [expr {min([sram_lead $name ff] - $sram_lead_min - $sram_trim_guard_ff,
+                    $sram_lead_max - $sram_trim_guard_ss - [sram_lead $name ss])}]
 }
 
 # Buffers between the tree and a macro's clock pin, the macro buffer first

@@ -51,6 +51,14 @@ set spare_prefix       spare_
 # while the SS lead exceeds the window by more than the tolerance, and the
 # macro buffer's size and Vt then trim it.
 set sram_lead_tolerance 10
+
+# The lead grows from FF to SS by the ratio of the two latencies, which was
+# 1.8 for the GTC banks on a tap 85 ps ahead of their registers, and left
+# them no lead inside the window. Taps 130 ps ahead, made up with RVT delay
+# buffers, whose delay grows more from FF to SS than the tree's, bring the
+# ratio down.
+set sram_tap_early     90
+set sram_delay_buffer  BUFx2_ASAP7_75t_R
 set sram_clock_sizes   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
                         BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
                         BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
@@ -62,4 +70,6 @@ set sram_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # Lead trim on the routed database
 # ----------------------------------------------------------------------------
 
-set sram_trim_margin   4.0
+set sram_trim_margin   2.0
+set sram_trim_guard_ff 2.5
+set sram_trim_guard_ss 1.0
