@@ -67,3 +67,25 @@ r20-equivalence-placed: $(R20_DIR)/equivalence-placed.done $(R20_DIR)/equivalenc
 
 r20-equivalence-routed: $(R20_DIR)/equivalence-routed.done
 	grep -h -m 1 'Verdict:' $(R20_DIR)/equivalence-routed/run.log
+
+# ------------------------------------------------------------------------------
+# Leakage and overflow of the routed layout
+# ------------------------------------------------------------------------------
+
+# Leakage at SS with cells by threshold voltage, and the global-route
+# overflow of every net in a report session, as for release 1.2
+$(R20_DIR)/leakage.txt: $(R20_PNR_DIR)/final.odb flow/report_leakage.tcl $(R12_SDCS) $(PNR_COMMON)
+	mkdir -p $(@D)
+	LEAKAGE_DB=$< LEAKAGE_SDC=$(R12_SDC_FUNC) LEAKAGE_OUT=$@ PNR_VARIANT_SETTINGS=flow/settings_20.tcl \
+	    $(PNR_CMD) -log $(@:.txt=.log) flow/report_leakage.tcl > /dev/null
+
+$(R20_DIR)/overflow.log: $(R20_PNR_DIR)/final.odb flow/report_overflow.tcl $(R12_SDCS) $(ROUTE_COMMON)
+	mkdir -p $(@D)
+	OVERFLOW_DB=$< OVERFLOW_SDC=$(R12_SDC_FUNC) OVERFLOW_REPORT=$(@:.log=.rpt) PNR_VARIANT_SETTINGS=flow/settings_20.tcl \
+	    $(PNR_CMD) -log $@ flow/report_overflow.tcl > /dev/null
+
+.PHONY: r20-reports
+
+r20-reports: $(R20_DIR)/leakage.txt $(R20_DIR)/overflow.log
+	grep -h "GRT-1276\|GRT-9010\|^Total " $(R20_DIR)/overflow.log || true
+	cat $(R20_DIR)/leakage.txt
