@@ -36,13 +36,15 @@ r20-layout: $(R20_SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 # The configuration, the BIST workload's IR run with the 1.0 GHz macro
-# powers of the derivative's limits, the critical paths, the equivalence
-# job on the routed netlist and the project's own checks
+# powers of the derivative's limits, the critical paths, leakage and
+# overflow, the equivalence job on the routed netlist and the project's
+# own checks
 r20-signoff: r20-layout $(R20_SYNTH_NETLIST) $(ECO_SRC)/applied
 	$(SIGNOFF) run $(R20_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(R20_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist,period_ns=1.000 \
 	    --out build/signoff-20-mbist-ir -j $(THREADS)
 	$(R20_SUBMAKE) critical-paths SIGNOFF_RUN=$(R20_SIGNOFF_RUN) CRITICAL_THREADS=$(THREADS)
+	$(MAKE) r20-reports
 	$(MAKE) r20-checks
 
 # The routed netlist against the 1.1 RTL, and the project's checks of the
