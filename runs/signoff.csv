@@ -53,3 +53,21 @@ itp-1.2,setup_slack_ns,0.008304
 itp-1.2,synth_cells,27887
 itp-1.2,timed_endpoints,71876
 itp-1.2,wire_length_um,283018
+itp-2.0,bench_lookup_latency_cycles,6
+itp-2.0,bench_lookup_stall_cycles,0
+itp-2.0,bench_mbist_cycles,2571
+itp-2.0,bench_redirect_restore_cycles,1
+itp-2.0,bench_update_rate_pct,50
+itp-2.0,cell_area_um2,6018.35
+itp-2.0,core_area_um2,22052.2
+itp-2.0,die_area_um2,22698.4
+itp-2.0,excepted_endpoints,2014
+itp-2.0,exceptions,18
+itp-2.0,hold_slack_ns,0.008454
+itp-2.0,max_delays_ns,1
+itp-2.0,period_ns,1
+itp-2.0,power_mw,111.693
+itp-2.0,setup_slack_ns,0.040357
+itp-2.0,synth_cells,28044
+itp-2.0,timed_endpoints,71876
+itp-2.0,wire_length_um,270972
