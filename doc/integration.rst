@@ -294,3 +294,84 @@ on a retire input, after the sign-off uncertainty and derates. The retire
 inputs must arrive within their budget of 610 ps: the block has 8.3 ps to
 spare behind it. In R11 the equivalence job proved the routed 1.2 netlist
 equal to the 1.1 RTL with the scan enable and test mode held at 0.
+
+13 Release 2.0
+==============
+
+Release 2.0 is the release 1.1 function in a new layout for a square slot,
+with ``clk`` at 1.000 ns in func and mbist. Shift keeps its 10 ns clock and
+``cfg_clk`` its 100 MHz. The ports, the pin edges and every port budget in
+ns are those of 1.2, and the SDCs are the 1.2 files
+(``constraints/itp12_func.sdc``, ``itp12_mbist.sdc``, ``itp12_shift.sdc``).
+The layout was built and signed off afresh (run records R12 to R14); it
+shares no placement with 1.x. What differs from 1.x is below.
+
+.. table:: Release 2.0 against 1.x
+
+   ======================== ============================ ============================
+   Figure                   1.x                          2.0
+   ======================== ============================ ============================
+   Die                      227.880 x 115.020 um         150.660 x 150.660 um
+   Core                     225.720 x 112.860 um         148.500 x 148.500 um
+   Starting utilization     52.00%                       60.22%
+   Final utilization        57.23% (1.0) without fill    65.69% without fill
+   Cells after layout       32,877 (1.0), 33,308 (1.2)   33,034, of them 315 spare
+   clk                      1.111 ns (1.0, 1.1),         1.000 ns
+                            1.000 ns (1.2)
+   Macro power for IR       4.0 and 2.5 mW (900 MHz)     4.45 and 2.78 mW (1.0 GHz)
+   ======================== ============================ ============================
+
+13.1 Pins
+---------
+
+The pins keep their edges and layers, but their spans follow the square.
+The lookup pins lie on the north edge from x 52.1 to 146.0 um and the
+retire and redirect pins on the south edge over the same span, since the
+west field's macros reach the north edge of the core. ``clk`` enters at
+the north centre (x 75.23 um) and ``rst_n`` beside it. The control, scan
+and BIST pins lie on the west edge from y 1.1 to 18.3 um, below the west
+macro field. The reserved M7 tracks keep their rule: every third track
+from the block's left die edge, at x = 0.016 + 0.192 k um, shown as
+openings in the abstract's M7 obstruction.
+
+13.2 Clocks and power
+---------------------
+
+The mean arrival of ``clk`` at the registers is 260.3 ps at SS, 188.7 ps at
+TT and 150.2 ps at FF (clock figures check on the sign-off inputs of R14),
+and the port budgets count from it. The lookup, retire and redirect port
+registers sit within 10.7 ps of that mean at every corner (the sign-off
+clocks check, which also counts the registers behind the port clock gates,
+reads 14.0 ps at SS). The SRAM clock pins lead their launching registers by
+36.8 to 43.9 ps at FF and 37.1 to 55.6 ps at SS.
+
+The static drop is a run at 1.0 GHz, with the specification's macro powers
+scaled by 1000/900 and rounded up (4.45 mW per 256x64 macro and 2.78 mW per
+256x32 or 128x64, every macro active). The macros' power is still the figure
+given to the sign-off run, since their views carry none, so the drop and
+power remain estimates.
+
+13.3 Spare cells
+----------------
+
+The block holds 35 groups of spare cells, fixed before global placement:
+24 on a 22 um grid over the standard-cell area and 11 on the centre lines
+of the collar channels. Each group has a NAND2x1, a NOR2x1, two INVx1, a
+BUFx2, an AO21x1, an AO22x1 (a two-input mux with one of the inverters)
+and an SDFHx1, with every input on the group's own TIELOx1 and every output
+open. Cells are named ``spare_<n>_<cell>``. The spare flop's clock pin is
+tied low and it is on no scan chain. ``make handoff`` writes the list of
+groups with their places and cells to ``build/handoff-2.0/itp_spare_cells.txt``.
+A metal-only change takes a group's cells off its tie net and wires them.
+
+13.4 Views
+----------
+
+``make handoff`` builds the 2.0 views in ``build/handoff-2.0``: GDS,
+netlist, DEF, the LEF abstract with the square outline and the M7
+openings, Liberty per mode and corner from sessions with one corner loaded
+each and from the 1.000 ns constraints, SPEF, SDC, the scan and BIST
+descriptions and the spare-cell list. Each Liberty view is read back with
+the abstract in a top session of its own. A top level built for 1.x must
+be floorplanned again for 2.0: the outline, the pin places and the supply
+pins all differ.

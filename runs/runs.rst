@@ -27,6 +27,10 @@ area is the standard-cell area.
    R09   06b95b2  ECO, sign-off    +58.0     0      +9.4      0 (R10)  0     6,031
    R10   5ee6b63  ECO, sign-off    +8.3      0      +9.8      0        0     6,041
    R11   5ac1d02  release          +8.3      0      +9.8      0        0     6,041
+   R12   b4f4147  route            +29.1 r.  0      +11.7 r.  0        0 m.  6,004
+   R13 B b4f4147  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
+   R13 C c68e093  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
+   R14   ec53986  GDS, sign-off    +40.4     0      +8.5      0        0     6,018
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -37,7 +41,9 @@ figures of its own. R09's figures are those of the 1.1 ECO layout, whose
 incremental global route gives no overflow figure; R10 measured it with a
 global route of every net in a report session. R10's figures are those of
 the 1.2 layout at 1.000 ns; R11 repeated them on a clean checkout of
-5ac1d02 and applied the release bars.
+5ac1d02 and applied the release bars. R12 to R14 are release 2.0, the
+square layout at 1.000 ns, and "r." marks the router's own extraction
+where no sign-off ran.
 
 Records:
 
@@ -52,8 +58,12 @@ Records:
 - `r09_eco.rst`: release 1.1, the checkpoint rule as an ECO on the 1.0 database
 - `r10_grade.rst`: release 1.2, the 1.0 GHz grade as a timing ECO on the 1.1 database
 - `r11_release12.rst`: release 1.2 run, clean-checkout repeat of all three sign-offs, DRC window coverage, equivalence of the routed netlists
+- `r12_square_placement.rst`: release 2.0, first placement and route of the square floorplan
+- `r13_clock_figures.rst`: release 2.0, SRAM clock leads at FF and SS and the port register offsets
+- `r14_signoff20.rst`: release 2.0 sign-off, views, DRC draws and release run
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
-in R09 (rows ``itp-1.1``) and of the 1.2 ECO in R10 (rows ``itp-1.2``),
+in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and
+of release 2.0 in R14 (rows ``itp-2.0``),
 written by ``signoff run --record``. R09 and R10 rewrote the older rows
 with the same values.

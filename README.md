@@ -2,7 +2,8 @@
 
 Tamalpais-ITP is the indirect branch target predictor of one core front end,
 hardened as the partition `itp` in ASAP7 at 900 MHz (releases 1.0 and 1.1)
-and at 1.0 GHz (release 1.2). Each lookup reads a
+and at 1.0 GHz (release 1.2 in the 2:1 slot, release 2.0 in a square
+slot). Each lookup reads a
 global target cache indexed by the PC and a 40-bit path history, and a local
 target cache indexed by the PC and the branch's own history, and a chooser of
 2-bit counters picks the provider. Retired branches train the four tables
@@ -16,6 +17,39 @@ The picture is the routed layout of release 1.0 (commit f89d51d) without M8
 and M9, written by `make route-picture readme-picture`. Release 1.1 keeps
 the placement of every cell of it that the ECO does not remove, and release
 1.2 that of every 1.1 cell but 79 that it resized.
+
+## Release 2.0
+
+Release 2.0 is the release 1.1 function in a new layout for a square slot
+of 150.66 x 150.66 um (a 148.50 um core), with clk at 1.000 ns in func and
+mbist, spare cells for later metal-only changes, and its own configuration,
+`signoff/itp_20.toml`, which includes the locked `signoff/itp_20.limits.toml`.
+The 1.1 RTL is synthesized at the 1.000 ns constraints (28,044 cells,
+`make r20-synth`) and laid out by the 1.0 flow with the derivative's
+settings (`flow/settings_20.tcl`), macro fields (`flow/macros_20.tcl`), 35
+spare-cell groups fixed before global placement (`flow/spares.tcl`), a clock
+tree that sets the SRAM clock leads at FF and SS (`flow/cts_20.tcl`) and a
+Vt trim of those leads on the routed database (`flow/lead_trim.tcl`);
+`make r20-layout` builds it. The floorplan is plan section 10, whose
+independent review found four faults, fixed in the plan and listed in
+design review section 6. The 1.0, 1.1 and 1.2 layouts still rebuild byte
+for byte (MD5 of their routed DEF equal to R11's on commit ec53986).
+
+Run R14 signed 2.0 off: `make r20-signoff` with `--record` on the layout of
+commit ec53986 gave `SIGNOFF PASS itp-2.0: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record`, with setup +40.4 ps at SS and
+1.000 ns, hold +8.5 ps at FF, static drop 1.22% at 1.0 GHz, and the
+project's own checks passing, among them the two clock figures that 1.x
+missed: port registers within 10.7 ps of the mean clock (25 ps planned) and
+SRAM leads of 36.8 to 43.9 ps at FF and at most 55.6 ps at SS (30 and 60 ps
+planned). `make handoff` builds the 2.0 views in `build/handoff-2.0` and
+reads them back; [doc/integration.rst](doc/integration.rst), section 13,
+gives what differs from 1.x.
+
+![Routed layout of release 2.0](doc/images/itp_routed_2.0.png)
+
+The picture is the routed 2.0 layout of commit ec53986 without M8 and M9,
+written by `make r20-picture`.
 
 ## Release 1.2
 
@@ -133,43 +167,71 @@ RTL freeze is declared at commit 04306ff (queue depth 18). The outline fixed
 with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um
 core (25,475 um2), which the limits hold as a goal and which both ECOs keep.
 
-The targets of the specification are set against the measured results
-below. The clock of 1.2 is 1.000 ns; every other target is the same for
-all three releases.
+Release 2.0 figures are from run R14, `make r20-signoff` with `--record`
+on commit ec53986, on a 2.0 layout built from that commit; the commits
+after it change no synthesis or layout input of 2.0 (records, documents,
+`runs/signoff.csv`, the leakage and overflow reports and the picture).
+R14 signed off 2.0 alone; it was not a `make signoff` of all four
+configurations, and 1.0, 1.1 and 1.2 were not signed off again on these
+commits. Their routed DEF, rebuilt on a clean clone of ec53986, have the
+MD5 of R11.
 
-| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | Source |
-|---|---|---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns (1.2: 1.000 ns) | setup slack +66.5 ps | setup slack +58.0 ps | setup slack +8.3 ps at 1.000 ns | `slack` |
-| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | +9.8 ps | `slack` |
-| Lookup latency | at most 6 cycles | 6 | 6 | 6 | bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | 1 | 1 | bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | 0 | 0 | bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | 2,571, at 1.000 ns | bench, mbist |
-| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
-| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | 1.20% (bound at 1.0 GHz, an estimate: 1.33%) | `ir` |
-| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | 1.20% (bound 1.33%) | `power,ir` with the mbist workload |
-| SLVT share | at most 35% | 2.80% | 3.33% | 3.43% | `make slvt-check`, routed |
-| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | unchanged (frozen) | `make floorplan-check`, `goals`, `frozen` |
-| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
-| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
-| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | the same chains, all shift | `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | 0 of 18,282 | `make route-check` |
-| Port registers against the mean clock, func | 5% of the period, 55 ps (1.2: 50 ps); plan 25 ps | 30.1 ps | 30.4 ps | 30.4 ps | `clocks` |
-| SRAM clock lead at FF (plan) | at least 30 ps | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | the clock tree of 1.1 | route report |
-| DRC, LVS | no error beyond a stock block | pass | pass | pass | `drc`, `lvs` |
-| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | 27,887 at synthesis, 33,308 after layout | `size` |
+The targets of the specification are set against the measured results
+below. The clock of 1.2 and 2.0 is 1.000 ns, and 2.0 has its own outline
+and macro powers (its locked limits); every other target is the same for
+all four releases.
+
+| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | Source |
+|---|---|---|---|---|---|---|
+| Clock at SS, 5% OCV, all modes | 1.111 ns (1.2, 2.0: 1.000 ns) | setup slack +66.5 ps | setup slack +58.0 ps | setup slack +8.3 ps at 1.000 ns | setup slack +40.4 ps at 1.000 ns | `slack` |
+| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | +9.8 ps | +8.5 ps | `slack` |
+| Lookup latency | at most 6 cycles | 6 | 6 | 6 | 6 | bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | 1 | 1 | 1 | bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | 0 | 0 | 0 | bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | 2,571, at 1.000 ns | 2,571, at 1.000 ns | bench, mbist |
+| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
+| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | 1.20% (bound at 1.0 GHz, an estimate: 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | 1.20% (bound 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | `power,ir` with the mbist workload |
+| SLVT share | at most 35% | 2.80% | 3.33% | 3.43% | 5.85% | `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | unchanged (frozen) | square, 148.50 x 148.50 um core, 60.22% starting utilization, die 22,698 um2 (2.0 limits: 22,698 to 22,699) | `make floorplan-check`, `goals`, `frozen` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | the same chains, all shift | 16 of 579 to 580 flops, 0.17%, all shift | `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | 0 of 18,282 | 0 of 14,829 | `make route-check` |
+| Port registers against the mean clock, func | 5% of the period, 55 ps (1.2, 2.0: 50 ps); plan and 2.0 target 25 ps | 30.1 ps | 30.4 ps | 30.4 ps | 14.0 ps (sign-off, 416 registers); 10.7 ps on the 384 the ports reach directly, every corner (project check) | `clocks` |
+| SRAM clock lead (plan; 2.0 target) | at least 30 ps at FF (2.0: and at most 60 ps at SS) | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | the clock tree of 1.1 | 36.8 to 43.9 ps at FF, at most 55.6 ps at SS (limit 60 ps) | route report |
+| DRC, LVS | no error beyond a stock block | pass | pass | pass | pass | `drc`, `lvs` |
+| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | 27,887 at synthesis, 33,308 after layout | 28,044 at synthesis, 33,034 after layout, 315 of them spare cells and their ties | `size` |
+| Spare cells (2.0) | about 1% of the placed cells, in groups of the same mix | n/a | n/a | n/a | 280 in 35 groups with 35 ties, 0.85% | spare cell check, routed |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants in
-1.0, and 29 of 30 and 19 of 20 in 1.1 and 1.2, and the testbench reaches
-100% of lines and 99.6% of branches in all three (R07, R09, R10). The worst
-paths of the three known risks keep +91.7, +115.6 and +253.1 ps in 1.0,
-+88.5, +89.5 and +156.3 ps in 1.1, and +22.1, +18.6 and +46.2 ps in 1.2 at
+1.0, and 29 of 30 and 19 of 20 in 1.1, 1.2 and 2.0, and the testbench
+reaches 100% of lines and 99.6% of branches in all four (R07, R09, R10,
+R14). The worst paths of the three known risks keep +91.7, +115.6 and
++253.1 ps in 1.0, +88.5, +89.5 and +156.3 ps in 1.1, +22.1, +18.6 and
++46.2 ps in 1.2 at 1.000 ns, and +89.6, +216.1 and +153.3 ps in 2.0 at
 1.000 ns (serial local lookup, select stage, checkpoint restore), at SS,
-from `make critical-paths` on each sign-off run.
+from `make critical-paths` on each sign-off run. The retire inputs keep
++8.3 ps in 1.2 and +40.4 ps in 2.0.
 
 ## Open items
 
+- Release 2.0: `make signoff` of all four configurations on a clean
+  checkout has not been run with the 2.0 additions. 2.0 was signed off
+  alone (R14), and the 1.x layouts were shown byte for byte equal to R11's
+  instead of being signed off again.
+- Release 2.0: the SRAM lead trim on the routed database aims 2.5 ps (FF)
+  and 1 ps (SS) inside the window, because the router's extraction read the
+  GTC leads up to 2.1 ps longer than sign-off's (R13). These guards were
+  fitted on one layout.
+- Release 2.0: the spare cells are 0.85% of the placed cells (280 in 35
+  groups), a little under the 1% asked for. No later ECO has used them yet,
+  so the metal-only change itself is untried.
+- Releases 1.0 to 1.2, found by the 2.0 clock figures check on the R11
+  sign-off inputs of 1.2: besides the four short leads at FF below, the
+  SRAM clock leads of 10 macros exceed 60 ps at SS (up to 68.5 ps), a bound
+  that no 1.x record had measured (R13, section 4).
 - All releases: the port registers sit up to 30.1 ps (1.0) and 30.4 ps
   (1.1, 1.2) from the mean clock arrival, within the sign-off limit but
   over the plan's 25 ps, and four SRAM clock pins (LHT and LTC banks 1 and
@@ -214,20 +276,27 @@ from `make critical-paths` on each sign-off run.
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make -j3 ci`: the testbench,
+The test command is `.ci/run`, which runs `make -j4 ci`: the testbench,
 mutants and coverage through the sign-off command, beside the flow through
 placement, equivalence of the placed netlist with the RTL, the early
 sign-off and the project's own checks with their failure cases, beside
 the 1.1 configuration's lock, design and testbench checks on the patched
-copy, with the patched testbench required to fail on the 1.0 RTL, and
-beside the 1.2 configuration's lock and design checks.
+copy, with the patched testbench required to fail on the 1.0 RTL, beside
+the 1.2 configuration's lock and design checks, and beside the 2.0 flow
+through placement with its floorplan and spare-cell checks and their
+failure cases, the early sign-off of itp-2.0 on the placed layout, the
+equivalence of the placed 2.0 netlist with the 1.1 RTL, and the itp-2.0
+lock and design checks.
 
 | Target | What it does |
 |---|---|
 | `make all` | synthesis, layout to GDS, reports and pictures |
 | `make sim` | the twelve testbench runs in both simulators |
-| `make signoff` | the whole sign-off, the mbist power run, the named critical paths, the project's checks and the equivalence job on the routed layout, for 1.0, then for the 1.1 ECO and the 1.2 ECO |
-| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1 and 1.2 |
+| `make signoff` | the whole sign-off, the mbist power run, the named critical paths, the project's checks and the equivalence job on the routed layout, for 1.0, then for the 1.1 ECO, the 1.2 ECO and release 2.0 |
+| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1, 1.2 and 2.0 (with the spare-cell list) |
+| `make r20-layout` | release 2.0 alone: synthesis of the 1.1 RTL at 1.000 ns and the square layout to GDS, picture and reports |
+| `make r20-signoff` | the 2.0 sign-off, its mbist power run, critical paths, leakage and overflow, equivalence of the routed netlist and the 2.0 checks (floorplan, spare cells, clock figures, scan shift, SLVT share, BIST paths) |
+| `make r20-drc-draws` | DRC draws with seeds 2 to 9 on the 2.0 layout, four at a time, and the count of the windows checked |
 | `make eco-route` | the 1.1 ECO alone: patched sources, synthesis, logic patch and the layout stage on the 1.0 database |
 | `make r12-layout` | the 1.2 timing ECO alone, on the routed 1.1 database, with its GDS, picture and reports |
 | `make r12-reports` | failing endpoints by class before and after the 1.2 ECO, leakage and Vt counts, and global-route overflow of 1.1 and 1.2 |
