@@ -304,7 +304,11 @@ with ``clk`` at 1.000 ns in func and mbist. Shift keeps its 10 ns clock and
 ns are those of 1.2, and the SDCs are the 1.2 files
 (``constraints/itp12_func.sdc``, ``itp12_mbist.sdc``, ``itp12_shift.sdc``).
 The layout was built and signed off afresh (run records R12 to R14); it
-shares no placement with 1.x. What differs from 1.x is below.
+shares no placement with 1.x. Release 2.0 was signed off in R14 and again
+on a clean checkout, and passed the release bars (``SIGNOFF PASS
+itp-2.0``), with setup +40.4 ps at SS and hold +8.5 ps at FF at 1.000 ns.
+Its retire inputs keep 40.4 ps behind their 610 ps budget, against 8.3 ps
+in 1.2. What differs from 1.x is below.
 
 .. table:: Release 2.0 against 1.x
 

@@ -30,7 +30,7 @@ area is the standard-cell area.
    R12   b4f4147  route            +29.1 r.  0      +11.7 r.  0        0 m.  6,004
    R13 B b4f4147  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
    R13 C c68e093  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
-   R14   ec53986  GDS, sign-off    +40.4     0      +8.5      0        0     6,018
+   R14   ec53986  release          +40.4     0      +8.5      0        0     6,018
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is

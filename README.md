@@ -42,9 +42,16 @@ frozen, antenna, rebuilt, levels, record`, with setup +40.4 ps at SS and
 project's own checks passing, among them the two clock figures that 1.x
 missed: port registers within 10.7 ps of the mean clock (25 ps planned) and
 SRAM leads of 36.8 to 43.9 ps at FF and at most 55.6 ps at SS (30 and 60 ps
-planned). `make handoff` builds the 2.0 views in `build/handoff-2.0` and
-reads them back; [doc/integration.rst](doc/integration.rst), section 13,
-gives what differs from 1.x.
+planned). The same `make r20-signoff` on a clean clone of commit 39d8244
+rebuilt the layout byte for byte and passed again (`SIGNOFF PASS itp-2.0:
+30 passed`, with its `record` check comparing 20 of 20 figures), and the
+release bars passed with nothing open (`signoff run signoff/itp_20.toml
+--release`). Nine DRC draws (the default and seeds 2 to 9) passed and
+checked 159 of the die's 256 windows; 80 of the 97 unchecked windows lie
+mostly over the macros (R14, section 4). `make handoff` builds the 2.0
+views in `build/handoff-2.0` and reads them back;
+[doc/integration.rst](doc/integration.rst), section 13, gives what differs
+from 1.x.
 
 ![Routed layout of release 2.0](doc/images/itp_routed_2.0.png)
 
@@ -168,8 +175,9 @@ with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x 112.86 um
 core (25,475 um2), which the limits hold as a goal and which both ECOs keep.
 
 Release 2.0 figures are from run R14, `make r20-signoff` with `--record`
-on commit ec53986, on a 2.0 layout built from that commit; the commits
-after it change no synthesis or layout input of 2.0 (records, documents,
+on commit ec53986, on a 2.0 layout built from that commit, and its repeat
+on a clean clone of 39d8244 gave the same figures; the commits after
+ec53986 change no synthesis or layout input of 2.0 (records, documents,
 `runs/signoff.csv`, the leakage and overflow reports and the picture).
 R14 signed off 2.0 alone; it was not a `make signoff` of all four
 configurations, and 1.0, 1.1 and 1.2 were not signed off again on these
@@ -225,6 +233,9 @@ from `make critical-paths` on each sign-off run. The retire inputs keep
   and 1 ps (SS) inside the window, because the router's extraction read the
   GTC leads up to 2.1 ps longer than sign-off's (R13). These guards were
   fitted on one layout.
+- Release 2.0: the DRC deck checked 159 of the die's 256 windows over nine
+  draws. Of the 97 unchecked, 80 lie mostly over the macros, and the other
+  17 hold 1,392 cells, among them 51 spare cells (R14, section 4).
 - Release 2.0: the spare cells are 0.85% of the placed cells (280 in 35
   groups), a little under the 1% asked for. No later ECO has used them yet,
   so the metal-only change itself is untried.
