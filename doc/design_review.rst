@@ -370,7 +370,9 @@ each was fixed in the plan.
      - Delay buffers bring each lead near the window, and the size and
        threshold voltage of the macro clock buffer trim it, measured at FF
        and SS in the same loop. A lead outside the window on the routed
-       layout is trimmed again in an ECO stage (10.5).
+       layout is trimmed again in an ECO stage (10.5). That alone left the
+       GTC banks outside the window, whose long tap wires set the ratio, so
+       the delay buffers now cut those wires (R13).
      - clock figures check on the routed layout at SS, TT and FF
    * - The retire port registers ``u_updater.stage_*`` (148 flops) hang on 19
        clock gates of about 8 bits. Moving such a register to another tree

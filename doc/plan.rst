@@ -793,17 +793,24 @@ derivative, each measured on the routed layout at every corner.
 - The lookup, retire and redirect port registers lie within 25 ps of the mean
   clock arrival. Many of them hang on clock gates of about 8 bits, whose
   output net has no other tree net that keeps the enable. A port register
-  far from the mean is therefore moved by moving the clock input of its
-  gate, so the whole group moves and all its registers are timed again.
+  far from the mean is therefore to be moved by moving the clock input of
+  its gate, so the whole group moves and all its registers are timed again.
+  In the square the tree builder alone kept every port register within
+  11 ps of the mean, so no register was moved (run record R13).
 - Every SRAM clock pin leads its collar registers by at least 30 ps at FF and
   by at most 60 ps at SS. The lead is a difference of two tree latencies, so
   it grows about 1.7 times from FF to SS, and the window is only about 30 to
   36 ps at FF. A delay buffer adds 12 to 16 ps at FF, which is too coarse.
-  Each macro clock buffer hangs on an early tree net, delay buffers are added
-  while the SS lead is more than 10 ps over the window, and the size and
-  threshold voltage of the macro buffer then trim the lead, measured at both
-  corners in the same loop. The routed layout is measured again and a lead
-  outside the window is trimmed by the same means in an ECO stage.
+  A wire's delay hardly grows from FF to SS, so a lead made of a long wire
+  from an early tree net grows almost twice as much as the latencies. Each
+  macro clock buffer therefore hangs on a tree net about 130 ps ahead of
+  the macro's registers, and RVT delay buffers are added while the SS lead
+  is more than 10 ps over the window, each halfway along the wire that
+  feeds the chain. The size and threshold voltage of the macro buffer, and
+  the threshold voltage of the delay buffers, then trim the lead, measured
+  at both corners in the same loop. The routed layout is measured again and
+  a lead near the window's edge is trimmed by threshold voltage alone in an
+  ECO stage, which keeps every wire.
 
 10.6 Power grid and M7 reservation
 ----------------------------------
