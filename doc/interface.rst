@@ -163,7 +163,9 @@ A lookup with PC ``pc`` and path history ``g`` is answered as follows.
    compared with ``ltc_tag``. The result is the LTC hit.
 4. The chooser counter at ``chooser_index`` is read.
 5. If both caches hit, the counter picks the provider. If one hits, it is
-   the provider. If neither hits, the response is a miss.
+   the provider. If neither hits, the response is a miss. While the
+   global-only bit of CONTROL is set (release 2.1, section 3.6), only the
+   GTC can be the provider: the LTC hit takes no part in this step.
 6. The response is a hit when a provider exists and the checkpoint file has
    fewer than 30 live entries (section 4). Otherwise it is a miss.
 
@@ -195,6 +197,56 @@ returns it unchanged on ``rt_meta``.
    [73:66]    gtc_target_hash  th of the GTC target on a GTC hit, else 0
    [81:74]    ltc_target_hash  th of the LTC target on an LTC hit, else 0
    ========== ================ ===========================================
+
+3.6 Global-Only Responses (Release 2.1)
+---------------------------------------
+
+Release 2.1 adds bit 3 of CONTROL, global only (section 8). It resets to 0
+on ``rst_n`` and is read and written like bits 2:0. While it is 1, every
+response takes the GTC as its provider:
+
+- The response is a hit when the GTC hits and the checkpoint file has fewer
+  than 30 live entries (section 4.2, unchanged). ``lu_rsp_target`` is then
+  the GTC's target and ``lu_rsp_provider`` is 0 (global).
+- A lookup that only the LTC hits is returned as a miss: ``lu_rsp_hit``,
+  ``lu_rsp_provider`` and ``lu_rsp_target`` are 0, it takes no checkpoint,
+  and it is not counted in CKPT_FULL, whatever the number of live entries.
+- The metadata is unchanged: ``gtc_hit``, ``ltc_hit`` and both target hashes
+  give what each cache answered, and ``ckpt_taken`` gives whether the
+  response was a hit. Training (section 5.2) therefore follows the same
+  rules for the same retire records, and the chooser keeps stepping from
+  both caches' outcomes, so that clearing the bit finds a trained chooser.
+- The counters of responses follow the response as returned: GLOBAL_HITS
+  counts every hit, LOCAL_HITS counts none, and CKPT_FULL counts GTC hits
+  returned as a miss with 30 or more live entries.
+
+With the bit at 0 a response is that of release 2.0 (the release 1.1
+function).
+
+Order against lookups in flight
+   The bit is applied when a lookup's response is formed, in the cycle before
+   it reaches the pins. A write of CONTROL therefore takes effect from one
+   lookup on, seen at the ports as follows:
+
+   - Every lookup accepted at a rising edge of ``clk`` after the ``cfg_clk``
+     edge at which ``cfg_ack`` of the write rises uses the new value.
+   - Every lookup whose response was on the pins before ``cfg_req`` of the
+     write rose used the old value.
+   - A lookup in between uses either value, and its whole response (hit,
+     provider, target, checkpoint and counters) follows that one value.
+     Once a response has used the new value, every later response does.
+
+Resets
+   ``rst_n`` clears the bit. ``cfg_rst_n`` does not change it: it resets only
+   the ``cfg_clk`` side of the control port (section 7.2), and a write that
+   it drops leaves the bit as it was. An access in the first cycle in which
+   the control port accepts requests after either reset is performed
+   normally (section 7.2).
+
+Telling releases apart
+   ID is the same in every release. Earlier releases read bit 3 of CONTROL
+   as 0 and ignore writes to it, so software that writes the bit and reads it
+   back as 1 knows that the block is release 2.1.
 
 4 Path History and Checkpoints
 ==============================
@@ -490,7 +542,8 @@ cleared by a write of any value.
    ======= ================= ====== ================================================================
    0x000   ID                RO     0x49545001
    0x001   CONTROL           RW     [0] lookup enable (reset 1), [1] training enable (reset 1),
-                                    [2] chooser hash select (reset 0)
+                                    [2] chooser hash select (reset 0),
+                                    [3] global only (reset 0, release 2.1, section 3.6)
    0x002   STATUS            RO     [0] clear busy, [1] queue full, [2] updater idle,
                                     [3] mbist_mode, [12:8] checkpoint head,
                                     [20:16] checkpoint allocation pointer
