@@ -30,10 +30,12 @@ SYNTH_SDC     := constraints/itp_func.sdc
 
 # The settings file changes only when a setting does, so that a new
 # UPDATE_QUEUE_DEPTH synthesizes again and an unchanged one does not.
+# Each make writes its own scratch copy, since the two chains of make
+# signoff both read the file.
 $(SYNTH_DIR)/settings.txt: FORCE
 	mkdir -p $(@D)
-	echo "UPDATE_QUEUE_DEPTH=$(UPDATE_QUEUE_DEPTH)" > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	scratch=$@.$$$$; echo "UPDATE_QUEUE_DEPTH=$(UPDATE_QUEUE_DEPTH)" > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 
 $(SYNTH_NETLIST): design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_DIR)/settings.txt
 	$(SYNTH) tools/synth.tcl \
