@@ -39,8 +39,11 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/release12.mk
 include eco/release12.mk
+include eco/release21.mk
 include tools/release20.mk
 include flow/release20.mk
+include tools/release21.mk
+include flow/release21.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -61,20 +64,42 @@ endif
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
-# A whole run rebuilds the layout and the GDS first, reads the files that
-# [files] names, then reports the named critical paths from its timing
-# inputs and runs the project's own checks on the same layout.
+# A whole run signs off every release. Releases 1.0, 1.1 and 1.2 each start
+# from the routed database of the one before, and so do 2.0 and 2.1, so the
+# two chains run side by side, each with its own thread count. The sources
+# and settings that both read are made first. The clock figures' failure
+# case of 2.0 reads the 1.2 sign-off run, so it comes after both chains.
 # SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
-signoff: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-reports route-picture
+SIGNOFF_THREADS_1X ?= 8
+SIGNOFF_THREADS_2X ?= 4
+
+.PHONY: signoff-1x signoff-2x signoff-10
+
+signoff:
+	$(MAKE) $(ECO_SRC)/applied $(R21_SRC)/applied $(SYNTH_DIR)/settings.txt
+	$(MAKE) -j 2 signoff-1x signoff-2x
+	$(MAKE) r20-clock-figures-fail
+
+signoff-1x:
+	$(MAKE) signoff-10 THREADS=$(SIGNOFF_THREADS_1X)
+	$(MAKE) eco-signoff THREADS=$(SIGNOFF_THREADS_1X)
+	$(MAKE) r12-signoff THREADS=$(SIGNOFF_THREADS_1X)
+
+signoff-2x:
+	$(MAKE) r20-signoff THREADS=$(SIGNOFF_THREADS_2X) R20_CLOCK_CASE=
+	$(MAKE) r21-signoff THREADS=$(SIGNOFF_THREADS_2X)
+
+# Release 1.0: the layout and the GDS are rebuilt first, then the
+# configuration reads the files that [files] names, the named critical paths
+# are reported from its timing inputs, and the project's own checks run on
+# the same layout.
+signoff-10: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-reports route-picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist \
 	    --out build/signoff-mbist-ir -j $(THREADS)
 	$(MAKE) critical-paths CRITICAL_THREADS=$(THREADS)
 	$(MAKE) routed-checks routed-checks-fail
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/final.v EQ_DIR=build/equivalence-routed
-	$(MAKE) eco-signoff
-	$(MAKE) r12-signoff
-	$(MAKE) r20-signoff
 
 # ------------------------------------------------------------------------------
 # Hand-off

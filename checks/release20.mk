@@ -33,7 +33,11 @@ r20-project-checks-fail: r20-floorplan-check-fail r20-spare-check-fail
 
 r20-routed-checks: r20-route-check r20-routed-spare-check r20-clock-figures
 
-r20-routed-checks-fail: r20-clock-figures-fail r20-routed-spare-check-fail
+# The clock figures' failure case reads the 1.2 sign-off run. Where that run
+# goes on beside the 2.0 one, the case is left to follow both.
+R20_CLOCK_CASE ?= r20-clock-figures-fail
+
+r20-routed-checks-fail: $(R20_CLOCK_CASE) r20-routed-spare-check-fail
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan structure

@@ -858,3 +858,160 @@ of each collar channel. This gives 35 groups and 280 spare cells, about 0.9%
 of the placed cells, and puts every standard-cell site of the core within
 about 20 um of a group. Each group is named ``spare_<n>`` and its cells ``spare_<n>_<cell>``.
 The spare flop stays off the scan chains, and its clock pin is tied low.
+
+11 Global-Only Change
+=====================
+
+11.1 Function
+-------------
+
+Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
+metal-only change of the routed 2.0 layout (interface specification,
+section 3.6). In RTL terms the select stage masks the LTC hit before it
+takes part in the provider and the hit, and the metadata keeps it as read::
+
+   ltc_provides   = ltc_hit & ~global_only
+   provider_local = ltc_provides & (~l5_gtc_hit_q | l5_choose_local_q)
+   predicted      = l5_gtc_hit_q | ltc_provides
+
+The target select, the checkpoint taken by a hit and the CKPT_FULL,
+GLOBAL_HITS and LOCAL_HITS counters all follow ``predicted`` and
+``provider_local``, so they need no change of their own. The bit is read at
+the select stage, the cycle before the response reaches the pins, which
+gives the order against lookups in flight that the specification states.
+
+Bit 3 needs two registers, not one. The control port holds write data in
+``cfg_clk`` registers loaded when a request is accepted, and the 2.0 netlist
+holds only bits 2:0 there, so ``cfg_wdata[3]`` reaches nothing. The change
+therefore takes two spare flops: ``u_cfg_port.wdata_q[3]`` in the
+``cfg_clk`` domain and ``u_regs.control_q[3]`` in the ``clk`` domain.
+
+11.2 Netlist terms
+------------------
+
+The 2.0 netlist has a net for each term that the change needs, found by
+tracing the fan-in of the affected registers. The table below names them.
+
+.. table:: Nets of the 2.0 netlist that the change uses
+
+   ======================= =========================================================
+   Net                     Function in the 2.0 netlist
+   ======================= =========================================================
+   ``_21075_``             LTC hit (its complement is ``_21074_``)
+   ``net2347``             no request accepted (hold select of ``wdata_q``)
+   ``_18610_``             request accepted
+   ``net4352``             ``cfg_wdata[3]`` behind its port buffer, with no load
+   ``_20471_``             write of CONTROL or clk-domain reset (enable of ``control_q``)
+   ``_20472_``             complement of ``_20471_``
+   ``net3382``             clk-domain reset, active high
+   ``_16806_``             CONTROL address decode
+   ``_16872_``             bit 3 read terms of STATUS and the BIST registers, inverted
+   ======================= =========================================================
+
+The response registers read the LTC hit at four pins, which are cut from
+``_21075_`` and ``_21074_`` and joined to the masked term and its
+complement:
+
+- ``_41488_/A2`` (``lu_rsp_hit``) and ``_41592_/A2`` (``rsp_ckpt_full_q``)
+  take ``ltc_provides``.
+- ``_40442_/A1`` (GTC target select) and ``_40444_/B`` (``lu_rsp_provider``
+  and the LTC target select) take its complement.
+
+The metadata register ``rsp_ltc_hit_q`` and the eight gates of the LTC
+target hash stay on ``_21075_``.
+
+The write-data flop holds its value through an AO22 used as a mux. The
+CONTROL flop has its reset through its data input, as bits 2:0 do:
+``D = en ? (wdata_q[3] & ~reset) : control_q[3]``, where ``en`` is
+``_20471_``. The flop's clock leaf runs during reset, so the bit is 0 from
+the first clock edge with the reset asserted. Read data bit 3 gains
+``decode & control_q[3]``, ANDed in inverted form into the third input of
+the AO32 that computes it (``_34906_/A3``).
+
+11.3 Spare mapping
+------------------
+
+Each function takes the spare group nearest to the cells it connects, by the
+spare step's group list. The two flops sit in groups 2 and 9, next to the
+registers whose clock leaves they join.
+
+.. table:: Spare cells of the change
+
+   ======== ========= ====================================== ================ =============
+   Group    Cell      Function                               Connects to      Distance (um)
+   ======== ========= ====================================== ================ =============
+   spare_2  SDFHx1    ``wdata_q[3]``                         ``wdata_q[2]``   14.8
+   spare_2  AO22x1    ``wdata_q[3]`` load or hold            port buffer      65.0
+   spare_2  INVx1 (a) ``wdata_q[3]`` true output             own group        0
+   spare_9  SDFHx1    ``control_q[3]``                       ``control_q[0]`` 12.8
+   spare_9  NOR2x1    written value, ``wdata_q[3] & ~reset`` ``net3382``      23.1
+   spare_9  AO22x1    ``control_q[3]`` load or hold          ``_20471_``      15.4
+   spare_9  INVx1 (a) ``control_q[3]`` true output           own group        0
+   spare_9  NAND2x1   CONTROL read of bit 3, inverted        ``_16806_``      13.3
+   spare_9  AO21x1    read terms of bit 3 ANDed, inverted    ``_34906_``      31.1
+   spare_16 NAND2x1   ``ltc_provides``, inverted             ``_21075_``      20.1
+   spare_16 INVx1 (a) ``ltc_provides``                       own group        0
+   ======== ========= ====================================== ================ =============
+
+Eleven of the 280 spare cells are used, in three of the 35 groups. The
+AO21's third input stays on its tie, so it acts as an AND2. The global-only
+net runs 86 um from group 9 to group 16, and the write data bit 45.7 um
+from group 2 to group 9. The map of every moved pin is the layout's input
+and is kept with the flow scripts.
+
+11.4 Clock and scan
+-------------------
+
+``wdata_q[3]`` joins ``clknet_leaf_0__10172_``, the ``cfg_clk`` leaf of
+``wdata_q[2:0]`` (13 sinks), and ``control_q[3]`` joins
+``clknet_leaf_96_clk``, the leaf of ``control_q[0]`` (31 sinks). No tree
+cell is added, moved or resized, so each leaf gains one sink and its wire
+is routed again.
+
+Both flops enter a chain right after the flop beside them, which keeps the
+chains' stitching by location and adds one flop to two chains of 579, so
+the 16 chains stay within 0.2% of each other:
+
+- Chain 3: ``wdata_q[2]`` to ``wdata_q[3]`` to the hold buffer ``hold6899``
+  that fed ``u_chooser.fill_slot_q[0]``. The new flop sits ahead of the
+  buffer, because the buffer serves the hop from the ``cfg_clk`` leaf to a
+  ``clk`` leaf, and both write data flops are on the ``cfg_clk`` leaf.
+- Chain 7: ``control_q[0]`` to ``control_q[3]`` to ``u_mbist.cycles_q[5]``,
+  all on one leaf.
+
+The new flop's scan enable is the net of its neighbour's. The crossing
+bounds of section 8 name the control port's request registers, so the
+2.1 constraints add ``wdata_q[3]``'s spare flop to them: one clk period of
+wire delay into the ``clk`` domain and no hold relation between the clocks.
+
+11.5 Timing at 1.000 ns
+-----------------------
+
+The LTC hit reaches the response registers through the 63-bit parity tree
+and the tag compare. In 2.0 the select stage had 216 ps of setup slack at
+SS (section 10.3 limits, run record R14), and the critical paths were the
+L2 address and the south inputs. The masking adds a NAND2 and an inverter
+of about 25 ps at SS and about 20 um of wire on each side, so the select
+stage keeps more than 150 ps.
+
+``control_q[3]`` is a register that changes only on a write, but it is
+timed as any register: the 86 um net to group 16 and the NAND2 take about
+100 ps of a full cycle. The read data path into ``rdata_hold_q[3]`` and the
+flop's own next state are short register-to-register paths with more than
+200 ps to spare.
+
+Hold at FF is the risk of a metal-only change, since no buffer can be added
+and only the spare BUFx2 of a group can delay a path. The new flops' scan
+hops are those of their neighbours on the same leaf, and their data paths
+pass at least two gates. A hold miss is mended first with the group's spare
+buffer, and otherwise stands as a miss with its figure and cause.
+
+11.6 Size of the change
+-----------------------
+
+The map moves 45 pins onto 30 nets, 11 of them new and 3 of them the tie
+nets of the groups used. The bounds of the sign-off configuration follow
+from the map: no cell is added, removed, resized or moved, and at most 90
+nets are routed again, the 30 touched and up to two neighbours each that
+the router may move to make room. The masks that may differ are the metal
+and via layers up to M7; the cell layers, V7, M8, V8 and M9 must not.
