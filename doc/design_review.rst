@@ -397,3 +397,68 @@ each was fixed in the plan.
      - minor
      - The group takes NAND2x1 and NOR2x1 (10.7).
      - spare cell check (group mix of the settings)
+
+7 Review of the Global-Only Change
+==================================
+
+The plan of release 2.1 (plan, section 11) was given, with the
+requirements of the change, to one review that had no part in it, after the
+first run of the spare map on the routed 2.0 database. It worked the reset
+of the new CONTROL flop in a four-state gate simulation of the 2.1 netlist,
+the first lookup after a write against the order rule, the function of each
+moved pin over all input values of the touched gates, the scan shift of
+all 16 chains, setup at SS and hold at FF and SS in all three modes, the
+reach of each spare and the counts of the plan against the map and the
+netlists. Reset, the order rule, the pin functions, the shift and the
+timing targets worked out. The faults below were found, and each was fixed
+in the plan.
+
+.. list-table:: Review of the global-only change
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The plan gave the select stage 216 ps at SS before the change and
+       more than 150 ps after. That was the named path from the LTC capture
+       registers, which leaves out the worst start point. From
+       ``u_ltc.lookup_forward_q2`` to ``lu_rsp_target[4]`` the slack falls
+       from 154.7 to 63.2 ps, since the spare NAND2x1 drives the complement
+       back to the select gates with a 124 ps edge.
+     - moderate
+     - The figures are restated from the worst start point (11.5). The
+       layout's worst slack, 40.4 ps on the retire inputs, is unchanged, so
+       the NAND2 stays. The group's BUFx2 is the next step if the margin
+       is needed.
+     - sign-off setup at SS in func and mbist; the spare-cell run record
+   * - The plan put the ``control_q[3]`` fan-out at about 100 ps. Its QN
+       takes 175 ps into the 98 um routed net and the NAND2 114 ps, about
+       290 ps in all.
+     - minor
+     - The figure is corrected (11.5). The path keeps about 490 ps.
+     - sign-off setup at SS
+   * - The plan described ``_16872_`` as the bit 3 read terms of STATUS and
+       the BIST registers. Its fan-in is ``mbist_mode``, the BIST cycle count
+       and the eleven event counters. The BIST result terms are in
+       ``_16865_``.
+     - minor
+     - The description is corrected (11.2). The map is unchanged.
+     - equivalence of the routed netlist with the 2.1 RTL
+   * - The plan said that the map moves 45 pins onto 30 nets. They go onto
+       26 nets, 11 of them new, and four more nets only lose pins.
+     - minor
+     - The count is restated (11.6). The bound of 90 rerouted nets, three
+       for each of the 30 touched, stands.
+     - ``nets_rerouted`` goal of the sign-off configuration
+   * - The plan said that each function takes the nearest spare group, but
+       group 7 is nearer the reset net than group 9, which holds the NOR2.
+       Two distances were measured to a load in place of the driver, and
+       the plan did not say that chains 3 and 7 stop inverting.
+     - minor
+     - The rule is restated as one group for each register and its logic,
+       the distances are corrected, and the inversion change is given
+       (11.3, 11.4).
+     - scan shift check of the 2.1 netlist; scan description of the
+       hand-off

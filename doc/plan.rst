@@ -905,7 +905,7 @@ tracing the fan-in of the affected registers. The table below names them.
    ``_20472_``             complement of ``_20471_``
    ``net3382``             clk-domain reset, active high
    ``_16806_``             CONTROL address decode
-   ``_16872_``             bit 3 read terms of STATUS and the BIST registers, inverted
+   ``_16872_``             bit 3 read terms of STATUS, BIST_CYCLES and the counters, inverted
    ======================= =========================================================
 
 The response registers read the LTC hit at four pins, which are cut from
@@ -931,9 +931,11 @@ the AO32 that computes it (``_34906_/A3``).
 11.3 Spare mapping
 ------------------
 
-Each function takes the spare group nearest to the cells it connects, by the
-spare step's group list. The two flops sit in groups 2 and 9, next to the
-registers whose clock leaves they join.
+Each register and its logic take one spare group, the one nearest to the
+register of the same word whose clock leaf the new flop joins, so that the
+register's cells and their short nets stay together. The LTC hit mask takes
+the group nearest the response registers. The distances below are from the
+spare cell to the driver or load it connects to, cell origin to cell origin.
 
 .. table:: Spare cells of the change
 
@@ -947,16 +949,18 @@ registers whose clock leaves they join.
    spare_9  NOR2x1    written value, ``wdata_q[3] & ~reset`` ``net3382``      23.1
    spare_9  AO22x1    ``control_q[3]`` load or hold          ``_20471_``      15.4
    spare_9  INVx1 (a) ``control_q[3]`` true output           own group        0
-   spare_9  NAND2x1   CONTROL read of bit 3, inverted        ``_16806_``      13.3
+   spare_9  NAND2x1   CONTROL read of bit 3, inverted        ``_16806_``      9.4
    spare_9  AO21x1    read terms of bit 3 ANDed, inverted    ``_34906_``      31.1
-   spare_16 NAND2x1   ``ltc_provides``, inverted             ``_21075_``      20.1
+   spare_16 NAND2x1   ``ltc_provides``, inverted             ``_21075_``      17.0
    spare_16 INVx1 (a) ``ltc_provides``                       own group        0
    ======== ========= ====================================== ================ =============
 
 Eleven of the 280 spare cells are used, in three of the 35 groups. The
 AO21's third input stays on its tie, so it acts as an AND2. The global-only
-net runs 86 um from group 9 to group 16, and the write data bit 45.7 um
-from group 2 to group 9. The map of every moved pin is the layout's input
+net runs 86 um from group 9 to group 16 between cell origins (98 um routed),
+and the write data bit 45.7 um from group 2 to group 9 (57 um routed).
+Group 7 lies nearer the reset net ``net3382`` than group 9 does, but the
+NOR2 stays with its register, since the written value has a full cycle. The map of every moved pin is the layout's input
 and is kept with the flow scripts.
 
 11.4 Clock and scan
@@ -970,7 +974,9 @@ is routed again.
 
 Both flops enter a chain right after the flop beside them, which keeps the
 chains' stitching by location and adds one flop to two chains of 579, so
-the 16 chains stay within 0.2% of each other:
+the 16 chains stay within 0.2% of each other. Each chain gains one QN
+stage, so chains 3 and 7 change from inverting to non-inverting, which the
+scan description of the hand-off gives:
 
 - Chain 3: ``wdata_q[2]`` to ``wdata_q[3]`` to the hold buffer ``hold6899``
   that fed ``u_chooser.fill_slot_q[0]``. The new flop sits ahead of the
@@ -988,15 +994,21 @@ wire delay into the ``clk`` domain and no hold relation between the clocks.
 -----------------------
 
 The LTC hit reaches the response registers through the 63-bit parity tree
-and the tag compare. In 2.0 the select stage had 216 ps of setup slack at
-SS (section 10.3 limits, run record R14), and the critical paths were the
-L2 address and the south inputs. The masking adds a NAND2 and an inverter
-of about 25 ps at SS and about 20 um of wire on each side, so the select
-stage keeps more than 150 ps.
+and the tag compare. In 2.0 its worst path, from the LTC forwarding
+register ``u_ltc.lookup_forward_q2`` to ``lu_rsp_target[4]``, had 154.7 ps
+of setup slack at SS, and the critical paths of the layout were the L2
+address and the south inputs (run record R14). The masking puts a NAND2x1
+of the spare group, about 17 um from the LTC hit's driver, on that path,
+and the NAND2 drives the complement about 17 um back to the select gates
+with a slow edge. The path then keeps 63.2 ps, 92 ps less than in 2.0 but
+above the layout's worst slack of 40.4 ps, which is unchanged. The group's
+BUFx2 could drive the wire at the cost of one more stage, and is left
+unused while that margin stands.
 
 ``control_q[3]`` is a register that changes only on a write, but it is
-timed as any register: the 86 um net to group 16 and the NAND2 take about
-100 ps of a full cycle. The read data path into ``rdata_hold_q[3]`` and the
+timed as any register. Its QN drives the 98 um routed net to group 16, and
+with the NAND2 the path takes about 290 ps of a full cycle and keeps about
+490 ps at SS. The read data path into ``rdata_hold_q[3]`` and the
 flop's own next state are short register-to-register paths with more than
 200 ps to spare.
 
@@ -1009,8 +1021,9 @@ buffer, and otherwise stands as a miss with its figure and cause.
 11.6 Size of the change
 -----------------------
 
-The map moves 45 pins onto 30 nets, 11 of them new and 3 of them the tie
-nets of the groups used. The bounds of the sign-off configuration follow
+The map moves 45 pins onto 26 nets, 11 of them new. Four more nets lose
+pins: the tie nets of the three groups used and ``_21074_``. The change
+therefore touches 30 nets. The bounds of the sign-off configuration follow
 from the map: no cell is added, removed, resized or moved, and at most 90
 nets are routed again, the 30 touched and up to two neighbours each that
 the router may move to make room. The masks that may differ are the metal
