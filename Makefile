@@ -107,14 +107,15 @@ signoff-10: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-rep
 
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session
-# Views of release 1.0 in build/handoff, then those of releases 1.1, 1.2
-# and 2.0 in build/handoff-1.1, -1.2 and -2.0, which second makes build with
-# these rules.
+# Views of release 1.0 in build/handoff, then those of releases 1.1, 1.2,
+# 2.0 and 2.1 in build/handoff-1.1, -1.2, -2.0 and -2.1, which second makes
+# build with these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
-ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR)),)
+ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR_DIR)),)
 	$(MAKE) eco-handoff
 	$(MAKE) r12-handoff
 	$(MAKE) r20-handoff
+	$(MAKE) r21-handoff
 endif
 
 # ------------------------------------------------------------------------------
@@ -122,9 +123,9 @@ endif
 # ------------------------------------------------------------------------------
 
 # The function checks, the layout, the 1.1 bench, the 1.2 configuration's
-# lock and design checks and the 2.0 flow through placement run side by
-# side (make -j4 ci)
-ci: ci-function ci-layout eco-ci r12-ci r20-ci
+# lock and design checks, the 2.0 flow through placement and the 2.1 bench
+# run side by side (make -j4 ci)
+ci: ci-function ci-layout eco-ci r12-ci r20-ci r21-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -140,4 +141,5 @@ clean:
 	    build/eco build/handoff-1.1 build/signoff-eco-ci build/signoff-eco-mbist-ir \
 	    build/eco12 build/handoff-1.2 build/signoff-12-ci build/signoff-12-mbist-ir build/update-trial \
 	    build/signoff-update-trial build/r20 build/handoff-2.0 build/signoff-20-ci build/signoff-20-early \
-	    build/signoff-20-mbist-ir $(wildcard build/signoff-20-drc-*)
+	    build/signoff-20-mbist-ir $(wildcard build/signoff-20-drc-*) \
+	    build/r21 build/handoff-2.1 build/signoff-21-ci build/signoff-21-mbist-ir $(wildcard build/signoff-21-drc-*)

@@ -85,5 +85,19 @@ r21-ci: $(R21_SRC)/applied
 # Picture
 # ------------------------------------------------------------------------------
 
-r21-picture: r21-layout
+# The 2.0 layout dimmed, with the nets and spare cells of the change drawn
+# over it in white, thickened so that they show at 800 pixels
+$(R21_PNR_DIR)/reports/change.png: $(R21_PNR_DIR)/final.def $(R21_MAP) flow/change_picture.tcl
+	mkdir -p $(@D)
+	PNR_DIR=$(R21_PNR_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MAP=$(R21_MAP) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_splash -exit flow/change_picture.tcl
+
+$(R21_PNR_DIR)/reports/change_over_2.0.png: $(R21_PNR_DIR)/reports/change.png $(R20_PNR_DIR)/reports/routed.png
+	convert $< -fill black -fuzz 8% -opaque "#f75b8b" -fuzz 0 -colorspace HSL -channel G -separate +channel \
+	    -threshold 35% -morphology Dilate Disk:3 -transparent black $(@D)/change_mask.png
+	convert $(R20_PNR_DIR)/reports/routed.png -modulate 35 $(@D)/routed_2.0_dim.png
+	composite $(@D)/change_mask.png $(@D)/routed_2.0_dim.png $@
+
+r21-picture: r21-layout $(R21_PNR_DIR)/reports/change_over_2.0.png
 	convert $(R21_PNR_DIR)/reports/routed.png -resize 800x -colors 64 doc/images/itp_routed_2.1.png
+	convert $(R21_PNR_DIR)/reports/change_over_2.0.png -resize 800x -colors 64 doc/images/itp_change_2.1.png
