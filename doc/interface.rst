@@ -218,7 +218,8 @@ response takes the GTC as its provider:
   both caches' outcomes, so that clearing the bit finds a trained chooser.
 - The counters of responses follow the response as returned: GLOBAL_HITS
   counts every hit, LOCAL_HITS counts none, and CKPT_FULL counts GTC hits
-  returned as a miss with 30 or more live entries.
+  returned as a miss with 30 or more live entries. Every table is still
+  read, so PARITY_ERRORS and DISPLACED count as with the bit at 0.
 
 With the bit at 0 a response is that of release 2.0 (the release 1.1
 function).
@@ -230,8 +231,8 @@ Order against lookups in flight
 
    - Every lookup accepted at a rising edge of ``clk`` after the ``cfg_clk``
      edge at which ``cfg_ack`` of the write rises uses the new value.
-   - Every lookup whose response was on the pins before ``cfg_req`` of the
-     write rose used the old value.
+   - Every lookup whose response was on the pins in a ``clk`` cycle that
+     ended before ``cfg_req`` of the write rose used the old value.
    - A lookup in between uses either value, and its whole response (hit,
      provider, target, checkpoint and counters) follows that one value.
      Once a response has used the new value, every later response does.
