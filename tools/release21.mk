@@ -61,10 +61,19 @@ $(R21_DIR)/mapped/final.v: $(R20_PNR_DIR)/final.odb $(R20_PNR_DIR)/scan_chains.t
 # ------------------------------------------------------------------------------
 
 # The job of make equivalence (eqcheck, tools.mk) with the 2.1 RTL and the
-# hints of the 2.1 synthesis
-r21_equivalence = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence \
-                  EQ_DIR=$(1) EQ_NETLIST=$(2) RTL_FILES="$(R21_RTL_FILES)" SYNTH_DIR=$(R21_SYNTH_DIR) \
-                  -o $(R21_SYNTH_NETLIST) -o $(2)
+# hints of the 2.1 synthesis. The job pairs registers without reset by
+# name, so its copy of the netlist names the two spare flops after the RTL
+# registers they hold; the circuit is unchanged. Without the names it ended
+# with no answer after 1,050 s (run record R15).
+R21_EQ_NAMES = -e 's/^\( *SDFHx1_ASAP7_75t_R \)spare_2_SDFHx1 /\1\\u_cfg_port.wdata_q[3]$$_DFFE_PP_ /' \
+               -e 's/^\( *SDFHx1_ASAP7_75t_R \)spare_9_SDFHx1 /\1\\u_regs.control_q[3]$$_DFFE_PP_ /'
+
+r21_equivalence = mkdir -p $(1) && sed $(R21_EQ_NAMES) $(2) > $(1).v && \
+                  grep -q 'u_cfg_port.wdata_q\[3\]\$$_DFFE_PP_ ' $(1).v && \
+                  grep -q 'u_regs.control_q\[3\]\$$_DFFE_PP_ ' $(1).v && \
+                  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence \
+                  EQ_DIR=$(1) EQ_NETLIST=$(1).v RTL_FILES="$(R21_RTL_FILES)" SYNTH_DIR=$(R21_SYNTH_DIR) \
+                  -o $(R21_SYNTH_NETLIST) -o $(1).v
 R21_EQ_INPUTS   = $(R21_SYNTH_NETLIST) $(R21_SRC)/applied tools/eqcheck.yaml tools/tools.mk
 
 $(R21_DIR)/equivalence-mapped.done: $(R21_DIR)/mapped/final.v $(R21_EQ_INPUTS)
@@ -75,12 +84,13 @@ $(R21_DIR)/equivalence-routed.done: $(R21_PNR_DIR)/final.v $(R21_EQ_INPUTS)
 	$(call r21_equivalence,$(basename $@),$<)
 	touch $@
 
-# Failure case: the 2.0 routed netlist, which ignores bit 3 of CONTROL, must
-# end in a difference with the 2.1 RTL, not in a pass or a crash.
+# Failure case: the 2.0 routed netlist, whose spare flops are still tied, so
+# that bit 3 of CONTROL is not held, must end in a difference with the 2.1
+# RTL, not in a pass or a crash.
 $(R21_DIR)/equivalence-2.0/different: $(R20_PNR_DIR)/final.v $(R21_EQ_INPUTS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	if $(call r21_equivalence,$(@D)/job,$<) > $(@D)/job.log 2>&1; then \
+	if { $(call r21_equivalence,$(@D)/job,$<); } > $(@D)/job.log 2>&1; then \
 	    echo "equivalence failure case: the 2.0 netlist passed against the 2.1 RTL" >&2; exit 1; fi
 	grep -m 1 'Verdict: NOT-EQUIVALENT' $(@D)/job/run.log
 	touch $@
