@@ -44,6 +44,8 @@ include tools/release20.mk
 include flow/release20.mk
 include tools/release21.mk
 include flow/release21.mk
+include checks/release21.mk
+include tools/checks_sim21.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def

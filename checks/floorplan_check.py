@@ -1115,14 +1115,15 @@ def scan_stops(design, masters, net):
     return stops
 
 
-def check_chains(result, settings, design):
+def check_chains(result, settings, design, used_spares=frozenset()):
     count = int(settings["scan_chain_count"])
     masters = {name: master for name, (master, _, _) in design.components.items()}
     flops = {name for name, master in masters.items() if master.startswith(SCAN_FLOP)}
-    # Spare flops stay off the chains, their inputs tied.
+    # Spare flops stay off the chains, their inputs tied, until a change
+    # makes them registers.
     spares = set()
     if "spare_prefix" in settings:
-        spares = {name for name in flops if name.startswith(settings["spare_prefix"])}
+        spares = {name for name in flops if name.startswith(settings["spare_prefix"])} - used_spares
         flops -= spares
     chained = set()
     lengths = []
@@ -1188,6 +1189,29 @@ def check_chains(result, settings, design):
         result.report("scan balance", False, "no chain length read")
 
 
+def read_spare_flops(path, design):
+    if path is None:
+        return frozenset()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"spare map: {error}")
+    names = set()
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        master = design.components.get(fields[0], (None,))[0]
+        if master is not None and master.startswith(SCAN_FLOP):
+            names.add(fields[0])
+    if not names:
+        raise Unreadable(f"{path}: no spare flop of the layout in the map")
+    print(f"INFO spare flops of the map: {', '.join(sorted(names))}")
+    return frozenset(names)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed itp to its floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -1196,6 +1220,7 @@ def main():
     layouts = parser.add_mutually_exclusive_group()
     layouts.add_argument("--placed", help="placed DEF (build/pnr/9_detail_place.def when no layout is given)")
     layouts.add_argument("--routed", help="routed DEF with fill")
+    parser.add_argument("--spare-map", help="map of a spare-cell change, whose spare flops must be on chains")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
@@ -1235,7 +1260,7 @@ def main():
         check_pins(result, settings, layout)
         check_layers(result, settings, layout, routed)
         check_m7(result, settings, layout)
-        check_chains(result, settings, layout)
+        check_chains(result, settings, layout, read_spare_flops(arguments.spare_map, layout))
     except (Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"FAIL unreadable: {error}")
         print(f"{result.passed} passed, {result.failed + 1} failed")

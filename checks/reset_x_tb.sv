@@ -14,6 +14,7 @@ module reset_x_tb;
     localparam int  WATCH_CYCLES      = 400;
     localparam int  RESPONSE_LIMIT    = 20;
     localparam int  CFG_ACCESS_LIMIT  = 40;
+    localparam logic [9:0] CONTROL    = 10'h001;
     localparam logic [9:0] STATUS     = 10'h002;
 
     logic        clk = 1'b0;
@@ -24,6 +25,7 @@ module reset_x_tb;
     logic        lu_req_valid = 1'b0;
     logic [47:0] lu_req_pc = 48'h0000_1234_5678;
     logic        cfg_req = 1'b0;
+    logic [9:0]  cfg_address = STATUS;
 
     logic        lu_req_ready;
     logic        lu_rsp_valid;
@@ -65,7 +67,7 @@ module reset_x_tb;
         .cfg_rst_n       (cfg_rst_n),
         .cfg_req         (cfg_req),
         .cfg_we          (1'b0),
-        .cfg_addr        (STATUS),
+        .cfg_addr        (cfg_address),
         .cfg_wdata       (32'd0),
         .cfg_ack         (cfg_ack),
         .cfg_rdata       (cfg_rdata),
@@ -140,6 +142,12 @@ module reset_x_tb;
     // --------------------------------------------------------------------------
 
     int ready_cycle = -1;
+    logic [31:0] read_data = 'x;
+
+    // +read_control reads CONTROL in place of STATUS
+    initial begin
+        if ($test$plusargs("read_control")) cfg_address = CONTROL;
+    end
 
     initial begin
         repeat (RESET_CYCLES) @(posedge clk);
@@ -160,11 +168,14 @@ module reset_x_tb;
             repeat (RESPONSE_LIMIT) @(negedge clk);
         end
 
-        // One read of STATUS through the control port
+        // One read of STATUS (or CONTROL) through the control port
         @(posedge cfg_clk) cfg_req <= 1'b1;
         repeat (CFG_ACCESS_LIMIT) begin
             @(posedge cfg_clk);
-            if (cfg_ack === 1'b1) break;
+            if (cfg_ack === 1'b1) begin
+                read_data = cfg_rdata;
+                break;
+            end
         end
         cfg_req <= 1'b0;
         repeat (CFG_ACCESS_LIMIT) begin
@@ -177,6 +188,7 @@ module reset_x_tb;
 
         // Report
         $display("RESET_X cycles %0d ready %0d", cycle, ready_cycle);
+        $display("RESET_X read %03h data %b", cfg_address, read_data);
         for (int index = 0; index < CONTROLS; index++) begin
             $display("RESET_X control %s first_x %0d", control_names[index], control_first_x[index]);
         end

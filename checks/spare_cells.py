@@ -138,6 +138,28 @@ def read_groups_report(path):
     return regions
 
 
+def read_map(path, prefix):
+    # Only the rows of spare cells are kept
+    uses = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"spare map: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        instance, pin, net, function = (field.strip() for field in fields)
+        match = NAME.match(instance)
+        if match and match.group("prefix") == prefix:
+            uses.setdefault(instance, {})[pin] = (net, function)
+    if not uses:
+        raise Unreadable(f"spare map: no spare cell in {path}")
+    return uses
+
+
 def read_chains(path):
     try:
         lines = open(path).read().splitlines()
@@ -249,7 +271,7 @@ def check_reference(result, design, reference, prefix):
                   else f"{len(moved)} moved: {'; '.join(moved[:4])}")
 
 
-def check_nets(result, design, groups, pins, tie):
+def check_nets(result, design, groups, pins, tie, uses=None):
     components = design["components"]
     on_net = {}
     for net, connections in design["nets"].items():
@@ -260,7 +282,9 @@ def check_nets(result, design, groups, pins, tie):
         raise Unreadable(f"{tie} has no single output in the LEF")
     tie_output = tie_output[0]
 
+    uses = uses or {}
     faults = []
+    used = set()
     for group, cells in sorted(groups.items(), key=lambda item: natural(item[0])):
         tie_name = cells.get("tie")
         nets = on_net.get((tie_name, tie_output), []) if tie_name else []
@@ -279,19 +303,46 @@ def check_nets(result, design, groups, pins, tie):
                 if info["use"] in ("POWER", "GROUND"):
                     continue
                 held = on_net.get((name, pin), [])
-                if info["direction"] == "INPUT":
+                if (held and held != [tie_net]) or (held and info["direction"] != "INPUT"):
+                    used.add(name)
+                if pin in uses.get(name, {}):
+                    net = uses[name][pin][0]
+                    if held != [net]:
+                        faults.append(f"{name}/{pin} on {held[0] if held else 'no net'}, not {net} of the map")
+                elif info["direction"] == "INPUT":
                     wanted.add((name, pin))
                     if held != [tie_net]:
                         faults.append(f"{name}/{pin} on {held[0] if held else 'no net'}, not {tie_net}")
                 elif held:
                     faults.append(f"output {name}/{pin} drives {held[0]}")
+            for pin in sorted(set(uses.get(name, {})) - set(pins[master])):
+                faults.append(f"{name} has no pin {pin} of the map")
         strangers = [f"{component}/{pin}" for component, pin in design["nets"][tie_net]
                      if (component, pin) not in wanted]
         if strangers:
             faults.append(f"{tie_net} also reaches {listed(strangers, 3)}")
+    if not uses:
+        result.report("spare ties and outputs", bool(groups) and not faults,
+                      "every input on its own group's tie net, alone there, every output open"
+                      if groups and not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}")
+        return used
+    mapped = sum(len(cell_pins) for cell_pins in uses.values())
     result.report("spare ties and outputs", bool(groups) and not faults,
-                  "every input on its own group's tie net, alone there, every output open"
+                  f"{mapped} pins of the map on their nets, every other input on its own group's tie net, "
+                  "alone there, every other output open"
                   if groups and not faults else f"{len(faults)} faults: {'; '.join(faults[:6])}")
+    spares = {name for cells in groups.values() for suffix, name in cells.items() if suffix != "tie"}
+    unlisted = sorted(used - set(uses), key=natural)
+    idle = sorted(set(uses) - used, key=natural)
+    strangers = sorted(set(uses) - spares, key=natural)
+    problems = ([f"{len(unlisted)} used but not in the map: {listed(unlisted)}"] if unlisted else []) \
+        + ([f"{len(idle)} in the map but still tied: {listed(idle)}"] if idle else []) \
+        + ([f"{len(strangers)} in the map but not spare cells of the layout: {listed(strangers)}"]
+           if strangers else [])
+    result.report("spare use", not problems,
+                  f"the {len(used)} used spare cells are exactly those of the map" if not problems
+                  else "; ".join(problems))
+    return used
 
 
 def check_share(result, design, groups, classes):
@@ -310,16 +361,38 @@ def check_share(result, design, groups, classes):
                   f"(taps and fill aside), {share:.2f}% (window {low}% to {high}%)")
 
 
-def check_chains(result, design, groups, chains, pins):
+def check_chains(result, design, groups, chains, pins, used=()):
     flops = [name for cells in groups.values() for name in cells.values()
-             if any(pin.upper() in ("CLK", "CK") for pin in pins.get(design["components"][name]["master"], {}))]
-    chained = sorted(name for cells in groups.values() for name in cells.values() if name in chains)
+             if any(pin.upper() in ("CLK", "CK") for pin in pins.get(design["components"][name]["master"], {}))
+             and name not in used]
+    chained = sorted(name for cells in groups.values() for name in cells.values()
+                     if name in chains and name not in used)
     result.report("spare flops off the chains", bool(flops) and not chained,
-                  f"none of the {len(flops)} spare flops in the {len(chains)} chained flops" if flops and not chained
+                  f"none of the {len(flops)} {'unused ' if used else ''}spare flops in the {len(chains)} "
+                  "chained flops" if flops and not chained
                   else ("no spare flop found" if not flops else f"on a chain: {listed(chained)}"))
 
 
-def write_list(path, design, groups, regions):
+def kind(master):
+    return re.sub(r"_ASAP7_.*$", "", master)
+
+
+def report_use(design, groups, used):
+    totals = {}
+    for cells in groups.values():
+        for suffix, name in cells.items():
+            if suffix == "tie":
+                continue
+            count = totals.setdefault(kind(design["components"][name]["master"]), [0, 0])
+            count[0] += name in used
+            count[1] += 1
+    spares = sum(total for _, total in totals.values())
+    print(f"INFO spare cells used: {len(used)} of {spares}, {spares - len(used)} remaining; "
+          + ", ".join(f"{name} {taken} used {total - taken} remaining"
+                      for name, (taken, total) in sorted(totals.items())))
+
+
+def write_list(path, design, groups, regions, uses=None):
     dbu = design["dbu"]
     rows = []
     for group, cells in sorted(groups.items(), key=lambda item: natural(item[0])):
@@ -332,6 +405,13 @@ def write_list(path, design, groups, regions):
     with open(path, "w") as output:
         output.write(f"{'group':<10} {'region':<8} {'x_um':>9} {'y_um':>9}  cells\n")
         output.write("\n".join(rows) + "\n")
+        if uses:
+            output.write(f"\n{'used cell':<20} {'master':<22} function\n")
+            for name in sorted(uses, key=natural):
+                functions = uses[name]
+                outputs = [pin for pin in ("Y", "QN", "Q") if pin in functions]
+                function = functions[outputs[0]][1] if outputs else next(iter(functions.values()))[1]
+                output.write(f"{name:<20} {design['components'][name]['master']:<22} {function}\n")
 
 
 def main():
@@ -343,6 +423,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--variant", default="flow/settings_20.tcl", help="settings that replace those of --settings")
     parser.add_argument("--list", help="hand-off list of the groups to write")
+    parser.add_argument("--map", help="spare map of a metal-only change (instance, pin, net, function)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     arguments = parser.parse_args()
@@ -359,17 +440,20 @@ def main():
         reference = read_def(reference_path)
         regions = read_groups_report(report_path)
         chains = read_chains(chains_path)
+        uses = read_map(arguments.map, prefix) if arguments.map else {}
 
         groups = spare_groups(design, prefix)
         kept = spare_groups(reference, prefix)
         check_report(result, reference, kept, regions, report_path)
         check_mix(result, design, groups, mix, tie)
         check_reference(result, design, reference, prefix)
-        check_nets(result, design, groups, pins, tie)
+        used = check_nets(result, design, groups, pins, tie, uses)
         check_share(result, design, groups, classes)
-        check_chains(result, design, groups, chains, pins)
+        check_chains(result, design, groups, chains, pins, used if uses else ())
+        if uses:
+            report_use(design, groups, used)
         if arguments.list:
-            write_list(arguments.list, design, groups, regions)
+            write_list(arguments.list, design, groups, regions, uses)
             print(f"INFO hand-off list of {len(groups)} groups in {arguments.list}")
     except (Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"FAIL unreadable: {error}")
