@@ -69,6 +69,9 @@ r21-handoff: r21-layout r20-handoff
 	    HANDOFF_SDC_PREFIX=constraints/itp21_ SIM_PERIOD=$(R20_PERIOD) \
 	    SIM_DIR=$(R21_DIR)/tb SIM_FILES="$(R21_SIM_FILES)" CASES_DIR=$(R21_DIR)/checks/tests
 	$(PYTHON3) checks/abstract_compare.py --reference $(R20_HANDOFF_DIR)/itp.lef --candidate $(R21_HANDOFF_DIR)/itp.lef
+	$(PYTHON3) checks/spare_cells.py --reference $(R20_PNR_DIR)/6_spares.def --def $(R21_PNR_DIR)/final.def \
+	    --settings flow/settings.tcl --variant flow/settings_20.tcl --chains $(R21_PNR_DIR)/scan_chains.tsv \
+	    --map $(R21_MAP) --list $(R21_HANDOFF_DIR)/itp_spare_cells.txt
 
 # ------------------------------------------------------------------------------
 # Continuous integration

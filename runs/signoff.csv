@@ -71,3 +71,21 @@ itp-2.0,setup_slack_ns,0.040357
 itp-2.0,synth_cells,28044
 itp-2.0,timed_endpoints,71876
 itp-2.0,wire_length_um,270972
+itp-2.1,bench_lookup_latency_cycles,6
+itp-2.1,bench_lookup_stall_cycles,0
+itp-2.1,bench_mbist_cycles,2571
+itp-2.1,bench_redirect_restore_cycles,1
+itp-2.1,bench_update_rate_pct,50
+itp-2.1,cell_area_um2,6018.35
+itp-2.1,core_area_um2,22052.2
+itp-2.1,die_area_um2,22698.4
+itp-2.1,excepted_endpoints,2018
+itp-2.1,exceptions,18
+itp-2.1,hold_slack_ns,0.005127
+itp-2.1,max_delays_ns,1
+itp-2.1,period_ns,1
+itp-2.1,power_mw,111.695
+itp-2.1,setup_slack_ns,0.04091
+itp-2.1,synth_cells,28046
+itp-2.1,timed_endpoints,71890
+itp-2.1,wire_length_um,271386
