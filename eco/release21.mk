@@ -14,7 +14,7 @@ R21_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch) eco/rtl21.patch $(wildc
 R21_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R21_DESIGN)"))["files"]))' 2>/dev/null)
 R21_SIM_FILES  = $(addprefix $(R21_SRC)/,$(SIM_MODELS) $(RTL_FILES) model/itp_model.sv tb/itp_tb.sv)
 
-.PHONY: r21-sources r21-bench r21-bench-on-2.0
+.PHONY: r21-sources r21-bench r21-bench-on-2.0 r21-mutants
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -53,3 +53,31 @@ r21-bench-on-2.0: $(R21_SRC)/applied $(ECO_SRC)/applied
 	fi
 	grep -m 3 'BENCH FAIL\|Error' $(R21_DIR)/tb-2.0/verilator/registers.log
 	grep -q 'BENCH FAIL' $(R21_DIR)/tb-2.0/verilator/registers.log
+
+# ------------------------------------------------------------------------------
+# Mutants of the 2.1 logic
+# ------------------------------------------------------------------------------
+
+# Each mutant of tests/mutants/global_only.tsv is made by its sed expression
+# in a copy of the 2.1 sources, which must then differ from them, and the
+# twelve runs of the bench must fail on it with a bench failure.
+R21_MUTANTS     := tests/mutants/global_only.tsv
+R21_MUTANT_NAMES = $(shell awk -F '\t' '!/^\#/ && NF == 3 { print $$1 }' $(R21_MUTANTS))
+
+r21-mutants: $(addprefix $(R21_DIR)/mutants/,$(addsuffix /caught,$(R21_MUTANT_NAMES)))
+	@echo "r21-mutants: $(words $(R21_MUTANT_NAMES)) of $(words $(R21_MUTANT_NAMES)) caught"
+
+$(R21_DIR)/mutants/%/caught: $(R21_SRC)/applied $(R21_MUTANTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(R21_SRC)/rtl $(R21_SRC)/model $(R21_SRC)/tb $(@D)/
+	line=$$(awk -F '\t' -v name=$* '$$1 == name' $(R21_MUTANTS)); \
+	file=$$(echo "$$line" | cut -f 2); expression=$$(echo "$$line" | cut -f 3); \
+	test -n "$$file"; \
+	sed -i -e "$$expression" $(@D)/$$file; \
+	! cmp -s $(@D)/$$file $(R21_SRC)/$$file || { echo "mutant $*: $$file unchanged" >&2; exit 1; }
+	if $(MAKE) sim-verilator SIM_DIR=$(@D)/tb SIM_FILES="$(subst $(R21_SRC)/,$(@D)/,$(R21_SIM_FILES))" \
+	    > $(@D)/make.log 2>&1; then \
+	    echo "mutant $*: every run passed" >&2; exit 1; fi
+	grep -h -m 1 'BENCH FAIL' $(@D)/tb/verilator/*.log
+	touch $@
