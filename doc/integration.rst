@@ -379,3 +379,58 @@ descriptions and the spare-cell list. Each Liberty view is read back with
 the abstract in a top session of its own. A top level built for 1.x must
 be floorplanned again for 2.0: the outline, the pin places and the supply
 pins all differ.
+
+14 Release 2.1
+==============
+
+Release 2.1 adds bit 3 of CONTROL, global only (interface specification,
+section 3.6), to release 2.0 as a metal-only change of the 2.0 layout. Every
+cell keeps its master, place and orientation, fill included, and the masks
+below M1 and the V7, M8, V8 and M9 masks are those of 2.0. The outline,
+pins, supply pins, abstract, port budgets, SDC clocks and the 2.0 figures
+of section 13 stand. The function with the bit at 0 is that of 2.0, and
+``cfg_wdata[3]`` is now read. What differs from 2.0 is below.
+
+.. table:: Release 2.1 against 2.0
+
+   ============================ ====================================================
+   Item                         2.1
+   ============================ ====================================================
+   Function                     CONTROL bit 3 (reset 0): the GTC alone provides
+   Cells                        none added, removed, resized or moved
+   Spare cells used             11 of 280, in groups 2, 9 and 16; 269 remain
+   Nets routed again            30, of them 11 new (sign-off ``nets_rerouted``)
+   Masks that differ            M1 (via landings), V1 to V6 and M2 to M7
+   Clock tree                   two spare flops join two leaves; no tree cell changes
+   Scan chains 3 and 7          580 flops each, now non-inverting
+   Constraints                  ``constraints/itp21_func.sdc``, ``itp21_mbist.sdc``
+                                and ``itp21_shift.sdc``
+   ============================ ====================================================
+
+14.1 Registers and scan
+-----------------------
+
+The two new registers are spare flops and keep their spare names in the
+netlist and in every view: ``spare_2_SDFHx1`` holds write data bit 3 in
+the ``cfg_clk`` domain and ``spare_9_SDFHx1`` holds CONTROL bit 3. The 2.1
+crossing bounds add ``spare_2_SDFHx1`` to the control port's request
+registers, which is the only difference of the 2.1 SDCs from those of 2.0.
+A top level that names the control port's registers in its own constraints
+must add it too.
+
+``spare_2_SDFHx1`` follows ``u_cfg_port.wdata_q[2]`` in chain 3 and
+``spare_9_SDFHx1`` follows ``u_regs.control_q[0]`` in chain 7, so those two
+chains hold 580 flops and no longer invert. The STIL description of the
+hand-off (``build/handoff-2.1/itp_scan.stil``) gives the new order. Test
+patterns made for 2.0 must be made again for 2.1.
+
+14.2 Views
+----------
+
+``make handoff`` builds the 2.1 views in ``build/handoff-2.1``: GDS,
+netlist, DEF, the LEF abstract (compared pin by pin and equal to that of
+2.0), Liberty per mode and corner from the 2.1 constraints at 1.000 ns,
+SPEF, SDC, the scan and BIST descriptions, and the spare-cell list
+(``itp_spare_cells.txt``), which marks each used spare with what it now
+does. A top level built for 2.0 takes 2.1 with no change of floorplan or
+supply; only its timing views, netlist, GDS and test patterns are new.
