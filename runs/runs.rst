@@ -31,7 +31,7 @@ area is the standard-cell area.
    R13 B b4f4147  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
    R13 C c68e093  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
    R14   ec53986  release          +40.4     0      +8.5      0        0     6,018
-   R15   82ba2c1  spare ECO, s.-off +40.9     0      +5.1      n/a      0     6,018
+   R15   82ba2c1  ECO, sign-off    +40.9     0      +5.1      n/a      0     6,018
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is

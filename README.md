@@ -2,8 +2,8 @@
 
 Tamalpais-ITP is the indirect branch target predictor of one core front end,
 hardened as the partition `itp` in ASAP7 at 900 MHz (releases 1.0 and 1.1)
-and at 1.0 GHz (release 1.2 in the 2:1 slot, release 2.0 in a square
-slot). Each lookup reads a
+and at 1.0 GHz (release 1.2 in the 2:1 slot, releases 2.0 and 2.1 in a
+square slot). Each lookup reads a
 global target cache indexed by the PC and a 40-bit path history, and a local
 target cache indexed by the PC and the branch's own history, and a chooser of
 2-bit counters picks the provider. Retired branches train the four tables
@@ -17,6 +17,40 @@ The picture is the routed layout of release 1.0 (commit f89d51d) without M8
 and M9, written by `make route-picture readme-picture`. Release 1.1 keeps
 the placement of every cell of it that the ECO does not remove, and release
 1.2 that of every 1.1 cell but 79 that it resized.
+
+## Release 2.1
+
+Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
+metal-only change: while the bit is set the global target cache alone
+provides, and an LTC hit alone is returned as a miss (interface
+specification, section 3.6). The RTL, model and testbench changes are the
+patches `eco/rtl21.patch` and `eco/bench21.patch` on top of the 1.1
+patches, built into `build/r21/src`, and the testbench patch was written
+from the specification by another author than the RTL patch. The layout is
+the routed 2.0 database with 11 of its 280 spare cells wired by
+`flow/spare_eco.tcl` from the pin map `flow/spare_map_21.tsv`, and the 30
+touched nets routed again: no cell is added, removed, resized or moved,
+and only the M1 to M7 and V1 to V6 masks differ from 2.0 (`make
+r21-layout`). The mapping and its timing are plan section 11, whose
+independent review found five faults, fixed in the plan and listed in
+design review section 7. Its configuration, `signoff/itp_21.toml`,
+includes the locked 2.0 limits and freezes the 2.0 database's base layers,
+pins, outline, clock tree (with the two spare flops as named exceptions)
+and supply layers above M7.
+
+Run R15 signed 2.1 off on commit 82ba2c1: `make r21-signoff` with
+`--record` gave `SIGNOFF PASS itp-2.1`, with setup +40.9 ps at SS and
+1.000 ns, hold +5.1 ps at FF, 30 nets rerouted and no cell changed.
+R16 is the whole `make signoff` of all five releases on one clean
+checkout (see Status). `make handoff` builds the 2.1 views in
+`build/handoff-2.1`; [doc/integration.rst](doc/integration.rst), section
+14, gives what differs from 2.0.
+
+![The 2.1 change over the 2.0 layout](doc/images/itp_change_2.1.png)
+
+The picture is the routed 2.0 layout, dimmed, with the nets and spare cells
+of the 2.1 change drawn over it in white (the die's pins show in white as
+well), from the 2.1 layout of commit 47c67f4, written by `make r21-picture`.
 
 ## Release 2.0
 
@@ -297,14 +331,22 @@ the 1.2 configuration's lock and design checks, and beside the 2.0 flow
 through placement with its floorplan and spare-cell checks and their
 failure cases, the early sign-off of itp-2.0 on the placed layout, the
 equivalence of the placed 2.0 netlist with the 1.1 RTL, and the itp-2.0
-lock and design checks.
+lock and design checks, and beside the itp-2.1 lock, design and testbench
+checks, with the 2.1 testbench required to fail on the 2.0 RTL. The spare
+map needs the routed 2.0 database, which CI does not build, so its
+equivalence with the 2.1 RTL (`make r21-equivalence-mapped`, under a minute
+once the 2.0 layout exists) runs outside CI.
 
 | Target | What it does |
 |---|---|
 | `make all` | synthesis, layout to GDS, reports and pictures |
 | `make sim` | the twelve testbench runs in both simulators |
-| `make signoff` | the whole sign-off, the mbist power run, the named critical paths, the project's checks and the equivalence job on the routed layout, for 1.0, then for the 1.1 ECO, the 1.2 ECO and release 2.0 |
-| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1, 1.2 and 2.0 (with the spare-cell list) |
+| `make signoff` | the whole sign-off, the mbist power run, the named critical paths, the project's checks and the equivalence job on the routed layout, for 1.0, then the 1.1 ECO and the 1.2 ECO (8 threads), and beside them for 2.0, then 2.1 (4 threads) |
+| `make handoff` | GDS, netlist, DEF, LEF, Liberty per mode and corner, SPEF, SDC, scan and BIST descriptions, and their read-back in a top session, for 1.0, 1.1, 1.2, 2.0 and 2.1 (with the spare-cell list, used spares marked in 2.1) |
+| `make r21-layout` | release 2.1 alone: the spare map on the routed 2.0 database, its routing, GDS, picture and reports |
+| `make r21-signoff` | the 2.1 sign-off, its mbist power run, critical paths, equivalence of the routed netlist with the 2.1 RTL and its failure case, and the 2.1 checks (routed layout, mask layers against 2.0, spare cells used and remaining, reset of the netlist, clock figures, scan shift, SLVT share, BIST paths) |
+| `make r21-drc-draws` | DRC draws with seeds 2 to 5 on the 2.1 layout, and the windows they checked with the cells and nets of the change |
+| `make r21-bench` | the twelve runs of the 2.1 testbench on the 2.1 RTL |
 | `make r20-layout` | release 2.0 alone: synthesis of the 1.1 RTL at 1.000 ns and the square layout to GDS, picture and reports |
 | `make r20-signoff` | the 2.0 sign-off, its mbist power run, critical paths, leakage and overflow, equivalence of the routed netlist and the 2.0 checks (floorplan, spare cells, clock figures, scan shift, SLVT share, BIST paths) |
 | `make r20-drc-draws` | DRC draws with seeds 2 to 9 on the 2.0 layout, four at a time, and the count of the windows checked |
