@@ -1002,7 +1002,7 @@ of the spare group, about 17 um from the LTC hit's driver, on that path,
 and the NAND2 drives the complement about 17 um back to the select gates
 with a slow edge. In the router's own timing the path then keeps 63.2 ps,
 92 ps less than in 2.0 but above the layout's worst slack of 40.4 ps,
-which is unchanged. The group's
+which is unchanged. Sign-off reads 73.5 ps on it (run record R15). The group's
 BUFx2 could drive the wire at the cost of one more stage, and is left
 unused while that margin stands.
 

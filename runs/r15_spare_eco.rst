@@ -177,8 +177,10 @@ The deck checked 52 of the die's 256 windows in this run; the further
 draws are in R16. The equivalence job proves the netlist with the two spare
 flops named after their RTL registers, as section 3 says. The two nets of
 the LTC hit mask cost the select stage about 92 ps at SS. The worst path
-through the LTC hit keeps 63.2 ps in the router's own timing (plan,
-section 11.5), and the named select-stage path of ``make critical-paths``
-keeps 125.2 ps on the sign-off inputs, against 216.1 ps in 2.0. Hold in shift at FF
+through the LTC hit, from ``u_ltc.lookup_forward_q2`` to
+``lu_rsp_target[4]``, is now the worst register-to-register path of
+``make critical-paths`` and keeps 73.5 ps on the sign-off inputs (63.2 ps
+in the router's own timing, plan section 11.5). The named select-stage path
+from the LTC capture registers keeps 125.2 ps, against 216.1 ps in 2.0. Hold in shift at FF
 keeps 5.1 ps on the new write data flop's input; the group's spare BUFx2 is
 left unused.

@@ -210,69 +210,105 @@ core (25,475 um2), which the limits hold as a goal and which both ECOs keep.
 
 Release 2.0 figures are from run R14, `make r20-signoff` with `--record`
 on commit ec53986, on a 2.0 layout built from that commit, and its repeat
-on a clean clone of 39d8244 gave the same figures; the commits after
-ec53986 change no synthesis or layout input of 2.0 (records, documents,
-`runs/signoff.csv`, the leakage and overflow reports and the picture).
-R14 signed off 2.0 alone; it was not a `make signoff` of all four
-configurations, and 1.0, 1.1 and 1.2 were not signed off again on these
-commits. Their routed DEF, rebuilt on a clean clone of ec53986, have the
-MD5 of R11.
+on a clean clone of 39d8244 gave the same figures. Release 2.1 figures are
+from run R15, `make r21-signoff` with `--record` on commit 82ba2c1.
+
+Run R16 signed off all five releases on one clean checkout of commit
+03c3dad: `make signoff`, with 1.0, 1.1 and 1.2 one after another beside
+2.0 and then 2.1, rebuilt every layout and ended with `SIGNOFF PASS` for
+itp, itp-1.1, itp-1.2, itp-2.0 and itp-2.1, each `record` check comparing
+20 of 20 figures, and with the project's checks, their failure cases and
+the equivalence jobs passing. Every routed DEF had the MD5 of its earlier
+record (R11 for 1.x, R14 for 2.0, R15 for 2.1), so the figures of R07, R09,
+R10, R14 and R15 stand for the layouts of 03c3dad. The 2.1 release bars
+and five DRC draws on 2.1 ran beside it (R16, sections 3 and 4). The
+commits after 03c3dad change no synthesis or layout input: records,
+documents and the hand-made mutant check of the 2.1 logic (`make
+r21-mutants`, run on the R15 build, 8 of 8 caught).
 
 The targets of the specification are set against the measured results
-below. The clock of 1.2 and 2.0 is 1.000 ns, and 2.0 has its own outline
-and macro powers (its locked limits); every other target is the same for
-all four releases.
+below. The clock of 1.2, 2.0 and 2.1 is 1.000 ns, and 2.0 and 2.1 have
+their own outline and macro powers (the locked 2.0 limits); every other
+target is the same for all five releases.
 
-| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | Source |
-|---|---|---|---|---|---|---|
-| Clock at SS, 5% OCV, all modes | 1.111 ns (1.2, 2.0: 1.000 ns) | setup slack +66.5 ps | setup slack +58.0 ps | setup slack +8.3 ps at 1.000 ns | setup slack +40.4 ps at 1.000 ns | `slack` |
-| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | +9.8 ps | +8.5 ps | `slack` |
-| Lookup latency | at most 6 cycles | 6 | 6 | 6 | 6 | bench, workload |
-| Redirect to restored history | at most 3 cycles | 1 | 1 | 1 | 1 | bench, redirect |
-| Lookup stalls after the clear | 0 | 0 | 0 | 0 | 0 | bench, workload |
-| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | bench, workload |
-| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | 2,571, at 1.000 ns | 2,571, at 1.000 ns | bench, mbist |
-| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
-| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | 1.20% (bound at 1.0 GHz, an estimate: 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | `ir` |
-| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | 1.20% (bound 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | `power,ir` with the mbist workload |
-| SLVT share | at most 35% | 2.80% | 3.33% | 3.43% | 5.85% | `make slvt-check`, routed |
-| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | unchanged (frozen) | square, 148.50 x 148.50 um core, 60.22% starting utilization, die 22,698 um2 (2.0 limits: 22,698 to 22,699) | `make floorplan-check`, `goals`, `frozen` |
-| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
-| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
-| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | the same chains, all shift | 16 of 579 to 580 flops, 0.17%, all shift | `make scan-shift-check`, routed |
-| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | 0 of 18,282 | 0 of 14,829 | `make route-check` |
-| Port registers against the mean clock, func | 5% of the period, 55 ps (1.2, 2.0: 50 ps); plan and 2.0 target 25 ps | 30.1 ps | 30.4 ps | 30.4 ps | 14.0 ps (sign-off, 416 registers); 10.7 ps on the 384 the ports reach directly, every corner (project check) | `clocks` |
-| SRAM clock lead (plan; 2.0 target) | at least 30 ps at FF (2.0: and at most 60 ps at SS) | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | the clock tree of 1.1 | 36.8 to 43.9 ps at FF, at most 55.6 ps at SS (limit 60 ps) | route report |
-| DRC, LVS | no error beyond a stock block | pass | pass | pass | pass | `drc`, `lvs` |
-| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | 27,887 at synthesis, 33,308 after layout | 28,044 at synthesis, 33,034 after layout, 315 of them spare cells and their ties | `size` |
-| Spare cells (2.0) | about 1% of the placed cells, in groups of the same mix | n/a | n/a | n/a | 280 in 35 groups with 35 ties, 0.85% | spare cell check, routed |
+| Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | 2.1 (R15, 82ba2c1) | Source |
+|---|---|---|---|---|---|---|---|
+| Clock at SS, 5% OCV, all modes | 1.111 ns (1.2, 2.0, 2.1: 1.000 ns) | setup slack +66.5 ps | setup slack +58.0 ps | setup slack +8.3 ps at 1.000 ns | setup slack +40.4 ps at 1.000 ns | setup slack +40.9 ps at 1.000 ns | `slack` |
+| Hold at FF, all modes | 0 ps | +9.5 ps | +9.4 ps | +9.8 ps | +8.5 ps | +5.1 ps (shift, new write data flop) | `slack` |
+| Lookup latency | at most 6 cycles | 6 | 6 | 6 | 6 | 6 | bench, workload |
+| Redirect to restored history | at most 3 cycles | 1 | 1 | 1 | 1 | 1 | bench, redirect |
+| Lookup stalls after the clear | 0 | 0 | 0 | 0 | 0 | 0 | bench, workload |
+| Retire updates, retire offering every cycle | at least 50% | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | 50% in the worst phase | bench, workload |
+| March C- on 16 macros | at most 8,000 cycles | 2,571 | 2,571 | 2,571, at 1.000 ns | 2,571, at 1.000 ns | 2,571, at 1.000 ns | bench, mbist |
+| BIST result per macro | pass or fail and first failing row, through the port | 16 of 16 macros, on the RTL and both netlists (R08) | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | 16 of 16 macros, on the RTL and both netlists | `bench` and `gatesim`, mbist_fault |
+| Static IR drop per rail, func | at most 3% | 1.13% | 1.13% | 1.20% (bound at 1.0 GHz, an estimate: 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | 1.22%, a run with the 1.0 GHz macro powers | `ir` |
+| Static IR drop per rail, mbist | at most 3% | 1.14% | 1.14% | 1.20% (bound 1.33%) | 1.22%, a run with the 1.0 GHz macro powers | 1.22%, a run with the 1.0 GHz macro powers | `power,ir` with the mbist workload |
+| SLVT share | at most 35% | 2.80% | 3.33% | 3.43% | 5.85% | 5.85% | `make slvt-check`, routed |
+| Outline | 2:1 at 52% starting utilization, die 26,210 to 26,212 um2 | 225.72 x 112.86 um core, 52.00%, die 26,211 um2 | unchanged (frozen) | unchanged (frozen) | square, 148.50 x 148.50 um core, 60.22% starting utilization, die 22,698 um2 (2.0 limits: 22,698 to 22,699) | 2.0's, frozen | `make floorplan-check`, `goals`, `frozen` |
+| BIST muxes on SRAM inputs | one level | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | 1,052 of 1,052 inputs | `make bist-paths-check`, routed |
+| SRAM read data to first flop | wire and buffers | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | 896 of 896 bits | `make bist-paths-check`, routed |
+| Scan chains | 16, within 5% | 16 of 579 to 580 flops, 0.17%, all shift | the same chains, all shift | the same chains, all shift | 16 of 579 to 580 flops, 0.17%, all shift | 16 of 579 to 580 flops, 0.17%, all shift; chains 3 and 7 gain a spare flop | `make scan-shift-check`, routed |
+| M7 reservation | one track in three free | 0 of 17,735 M7 shapes on a reserved track | 0 of 18,173 | 0 of 18,282 | 0 of 14,829 | 0 of 14,857 | `make route-check` |
+| Port registers against the mean clock, func | 5% of the period, 55 ps (1.2, 2.0: 50 ps); plan and 2.0 target 25 ps | 30.1 ps | 30.4 ps | 30.4 ps | 14.0 ps (sign-off, 416 registers); 10.7 ps on the 384 the ports reach directly, every corner (project check) | 15.5 ps (sign-off); 10.7 ps on the 384 the ports reach directly, every corner (project check) | `clocks` |
+| SRAM clock lead (plan; 2.0 target) | at least 30 ps at FF (2.0: and at most 60 ps at SS) | 26.4 to 42.2 ps, four macros under | 26.3 to 42.5 ps, the same four macros under | the clock tree of 1.1 | 36.8 to 43.9 ps at FF, at most 55.6 ps at SS (limit 60 ps) | 36.8 to 43.9 ps at FF, at most 55.6 ps at SS | route report |
+| DRC, LVS | no error beyond a stock block | pass | pass | pass | pass | pass | `drc`, `lvs` |
+| Cells | planned 28,000 at synthesis and about 33,000 after layout (R01), at most 56,000 | 27,759 at synthesis, 32,877 after layout | 27,887 at synthesis, 33,278 after layout | 27,887 at synthesis, 33,308 after layout | 28,044 at synthesis, 33,034 after layout, 315 of them spare cells and their ties | 28,046 at synthesis of the 2.1 RTL (reference only), 33,034 after layout, the cells of 2.0 | `size` |
+| Spare cells (2.0, 2.1) | about 1% of the placed cells, in groups of the same mix | n/a | n/a | n/a | 280 in 35 groups with 35 ties, 0.85% | 11 used in 3 groups, 269 remaining | spare cell check, routed |
 
 The mutant draw catches 30 of 30 general and 18 of 20 control mutants in
-1.0, and 29 of 30 and 19 of 20 in 1.1, 1.2 and 2.0, and the testbench
-reaches 100% of lines and 99.6% of branches in all four (R07, R09, R10,
-R14). The worst paths of the three known risks keep +91.7, +115.6 and
-+253.1 ps in 1.0, +88.5, +89.5 and +156.3 ps in 1.1, +22.1, +18.6 and
-+46.2 ps in 1.2 at 1.000 ns, and +89.6, +216.1 and +153.3 ps in 2.0 at
-1.000 ns (serial local lookup, select stage, checkpoint restore), at SS,
-from `make critical-paths` on each sign-off run. The retire inputs keep
-+8.3 ps in 1.2 and +40.4 ps in 2.0.
+1.0, and 29 of 30 and 19 of 20 in 1.1, 1.2, 2.0 and 2.1, and the testbench
+reaches 100% of lines and 99.6% of branches in all five (R07, R09, R10,
+R14, R15). The eight hand-made mutants of the 2.1 logic all fail the 2.1
+testbench (R15, section 5). The worst paths of the three known risks keep
++91.7, +115.6 and +253.1 ps in 1.0, +88.5, +89.5 and +156.3 ps in 1.1,
++22.1, +18.6 and +46.2 ps in 1.2 at 1.000 ns, +89.6, +216.1 and +153.3 ps
+in 2.0 and +89.6, +125.2 and +153.3 ps in 2.1 at 1.000 ns (serial local
+lookup, select stage, checkpoint restore), at SS, from `make
+critical-paths` on each sign-off run. The retire inputs keep +8.3 ps in 1.2,
++40.4 ps in 2.0 and +40.9 ps in 2.1.
 
 ## Open items
 
-- Release 2.0: `make signoff` of all four configurations on a clean
-  checkout has not been run with the 2.0 additions. 2.0 was signed off
-  alone (R14), and the 1.x layouts were shown byte for byte equal to R11's
-  instead of being signed off again.
 - Release 2.0: the SRAM lead trim on the routed database aims 2.5 ps (FF)
   and 1 ps (SS) inside the window, because the router's extraction read the
   GTC leads up to 2.1 ps longer than sign-off's (R13). These guards were
-  fitted on one layout.
+  fitted on one layout. Release 2.1 does not test them on a second one: the
+  two leaves that gained a sink carry no register that launches into a
+  macro, and its leads equal 2.0's to 0.1 ps (R15, section 5).
+- Release 2.1: the mask of the LTC hit costs the select stage about 92 ps
+  at SS. The worst path through the LTC hit, from
+  `u_ltc.lookup_forward_q2` to `lu_rsp_target[4]`, keeps 73.5 ps on the
+  sign-off inputs (63.2 ps in the router's own timing), and the named
+  select-stage path 125.2 ps (2.0: 216.1 ps), above the layout's worst
+  slack of 40.9 ps (R15, section 6). The spare BUFx2 of group 16 is the next step if that
+  margin is needed.
+- Release 2.1: hold in shift at FF keeps 5.1 ps (2.0: 8.5 ps), on the new
+  write data flop's input from `cfg_wdata[3]`. The spare BUFx2 of group 2
+  is left unused.
+- Release 2.1: the equivalence job proves a copy of the routed netlist in
+  which the two spare flops carry the names of the RTL registers they hold,
+  because it pairs a register without reset only by name (tools/README.rst,
+  section 13). The sign-off `equiv` check needs no such names. CI does not
+  run the spare map, which needs the routed 2.0 database.
+- Release 2.1: the four-state reset check of the netlist reports `scan_out`
+  unknown after reset and does not judge it, since each bit comes from a
+  chain's last data flop and the specification gives it no meaning outside
+  test mode (section 11).
+- Release 2.1: the testbench does not cover a CONTROL write outstanding
+  when `rst_n` is asserted, global only with hash select, or global only
+  with parity errors and displaced reads other than in the random runs.
+  ID is the same as in 2.0; software tells 2.1 by writing bit 3 of CONTROL
+  and reading it back.
 - Release 2.0: the DRC deck checked 159 of the die's 256 windows over nine
   draws. Of the 97 unchecked, 80 lie mostly over the macros, and the other
   17 hold 1,392 cells, among them 51 spare cells (R14, section 4).
+- Release 2.1: five draws checked 138 of the die's 256 windows. All 18
+  cells whose connections changed lie in checked windows, and all 30
+  rerouted nets touch one, though parts of the long ones lie outside
+  (R16, section 4).
 - Release 2.0: the spare cells are 0.85% of the placed cells (280 in 35
-  groups), a little under the 1% asked for. No later ECO has used them yet,
-  so the metal-only change itself is untried.
+  groups), a little under the 1% asked for. Release 2.1 used 11 of them in
+  three groups, and 269 remain.
 - Releases 1.0 to 1.2, found by the 2.0 clock figures check on the R11
   sign-off inputs of 1.2: besides the four short leads at FF below, the
   SRAM clock leads of 10 macros exceed 60 ps at SS (up to 68.5 ps), a bound
