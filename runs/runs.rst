@@ -32,6 +32,7 @@ area is the standard-cell area.
    R13 C c68e093  GDS, sign-off    +38.2     0      +11.0     0        0     6,032
    R14   ec53986  release          +40.4     0      +8.5      0        0     6,018
    R15   82ba2c1  ECO, sign-off    +40.9     0      +5.1      n/a      0     6,018
+   R16   03c3dad  release, all 5   +40.9     0      +5.1      n/a      0     6,018
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -45,7 +46,10 @@ the 1.2 layout at 1.000 ns; R11 repeated them on a clean checkout of
 5ac1d02 and applied the release bars. R12 to R14 are release 2.0, the
 square layout at 1.000 ns, and "r." marks the router's own extraction
 where no sign-off ran. R15 is release 2.1, the spare-cell change of the 2.0
-layout, whose incremental global route gives no overflow figure.
+layout, whose incremental global route gives no overflow figure. R16 is
+``make signoff`` of all five releases on one clean checkout, with the 2.1
+release run; its row gives the 2.1 figures, and the other four releases
+matched their records.
 
 Records:
 
@@ -64,6 +68,7 @@ Records:
 - `r13_clock_figures.rst`: release 2.0, SRAM clock leads at FF and SS and the port register offsets
 - `r14_signoff20.rst`: release 2.0 sign-off, views, DRC draws and release run
 - `r15_spare_eco.rst`: release 2.1, the global-only change on spare cells and its sign-off
+- `r16_signoff_all.rst`: sign-off of all five releases on one clean checkout, the 2.1 release run, DRC draws and views of 2.1
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and

@@ -42,7 +42,8 @@ Run R15 signed 2.1 off on commit 82ba2c1: `make r21-signoff` with
 `--record` gave `SIGNOFF PASS itp-2.1`, with setup +40.9 ps at SS and
 1.000 ns, hold +5.1 ps at FF, 30 nets rerouted and no cell changed.
 R16 is the whole `make signoff` of all five releases on one clean
-checkout (see Status). `make handoff` builds the 2.1 views in
+checkout, which passed, and the 2.1 release run, which passed with nothing
+open (see Status). `make handoff` builds the 2.1 views in
 `build/handoff-2.1`; [doc/integration.rst](doc/integration.rst), section
 14, gives what differs from 2.0.
 
@@ -220,8 +221,10 @@ itp, itp-1.1, itp-1.2, itp-2.0 and itp-2.1, each `record` check comparing
 20 of 20 figures, and with the project's checks, their failure cases and
 the equivalence jobs passing. Every routed DEF had the MD5 of its earlier
 record (R11 for 1.x, R14 for 2.0, R15 for 2.1), so the figures of R07, R09,
-R10, R14 and R15 stand for the layouts of 03c3dad. The 2.1 release bars
-and five DRC draws on 2.1 ran beside it (R16, sections 3 and 4). The
+R10, R14 and R15 stand for the layouts of 03c3dad. It took 2 h 17 min.
+The release bars of 2.1 then passed on the same build with nothing open
+(`SIGNOFF PASS itp-2.1: 31 passed`), and five DRC draws on 2.1 passed
+(R16, sections 3 and 4). `signoff lock` passes. The
 commits after 03c3dad change no synthesis or layout input: records,
 documents and the hand-made mutant check of the 2.1 logic (`make
 r21-mutants`, run on the R15 build, 8 of 8 caught).
