@@ -26,7 +26,7 @@ provides, and an LTC hit alone is returned as a miss (interface
 specification, section 3.6). The RTL, model and testbench changes are the
 patches `eco/rtl21.patch` and `eco/bench21.patch` on top of the 1.1
 patches, built into `build/r21/src`, and the testbench patch was written
-from the specification by another author than the RTL patch. The layout is
+from the specification alone, apart from the RTL patch. The layout is
 the routed 2.0 database with 11 of its 280 spare cells wired by
 `flow/spare_eco.tcl` from the pin map `flow/spare_map_21.tsv`, and the 30
 touched nets routed again: no cell is added, removed, resized or moved,
