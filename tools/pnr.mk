@@ -23,6 +23,7 @@ PNR_MACROS_TCL       ?= flow/macros.tcl
 PNR_CTS_TCL          ?= flow/cts.tcl
 PNR_PLACE_START      ?= 6_scan_swap
 PNR_FINISH_FROM      ?= 14_eco_shift
+PNR_TRIM_TCL         ?= flow/lead_trim.tcl
 export PNR_VARIANT_SETTINGS PNR_PLACE_START
 
 PNR_COMMON    := flow/settings.tcl $(PNR_VARIANT_SETTINGS)
@@ -98,8 +99,8 @@ $(PNR_DIR)/14_eco_shift.odb: $(PNR_DIR)/13_eco_func.odb flow/eco.tcl $(PNR_SDC_S
 	  $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/14_eco_shift.log flow/eco.tcl
 
 # A derivative trims its SRAM clock leads on the routed database.
-$(PNR_DIR)/15_lead_trim.odb: $(PNR_DIR)/14_eco_shift.odb flow/lead_trim.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
-	$(PNR_RUN) -log $(PNR_DIR)/logs/15_lead_trim.log flow/lead_trim.tcl
+$(PNR_DIR)/15_lead_trim.odb: $(PNR_DIR)/14_eco_shift.odb $(PNR_TRIM_TCL) $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/15_lead_trim.log $(PNR_TRIM_TCL)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(PNR_FINISH_FROM).odb flow/finish.tcl $(ROUTE_COMMON)
 	mkdir -p $(PNR_DIR)/logs && PNR_ROUTED=$(PNR_FINISH_FROM) $(PNR_ENV) $(PNR_CMD) -log $(PNR_DIR)/logs/15_finish.log flow/finish.tcl
