@@ -40,10 +40,13 @@ include tools/eco.mk
 include tools/release12.mk
 include eco/release12.mk
 include eco/release21.mk
+include eco/release22.mk
 include tools/release20.mk
 include flow/release20.mk
 include tools/release21.mk
 include flow/release21.mk
+include tools/release22.mk
+include flow/release22.mk
 include checks/release21.mk
 include tools/checks_sim21.mk
 
