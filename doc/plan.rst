@@ -1029,3 +1029,253 @@ from the map: no cell is added, removed, resized or moved, and at most 90
 nets are routed again, the 30 touched and up to two neighbours each that
 the router may move to make room. The masks that may differ are the metal
 and via layers up to M7; the cell layers, V7, M8, V8 and M9 must not.
+
+12 Macro Clock Gating
+=====================
+
+12.1 Power of release 2.1
+-------------------------
+
+Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
+the macro's own chip enable, laid out again in the 2.0 slot by the 2.0 flow.
+Its goal is ``power_mw`` of at most 95.0 mW on the functional workload at SS
+and 1.000 ns, 15% below release 2.1. Nothing at the ports changes.
+
+The 2.1 sign-off (run record R15) gives 111.69 mW over the workload's
+18,954 ns. The parts of that figure are below. The macro part holds three
+terms: the locked macro powers, which sign-off adds to every macro instance
+as if always active (8 x 4.45 mW + 8 x 2.78 mW = 57.84 mW), the internal
+power that the macros' Liberty charges on their clock pins, and the macros'
+leakage.
+
+.. table:: Power of release 2.1 on the functional workload at SS (run record R15)
+
+   ================================= ===========
+   Part                              Power (mW)
+   ================================= ===========
+   Macros, locked macro powers       57.84
+   Macros, clock pins                43.07
+   Macros, leakage                   2.06
+   Macros, total                     103.00
+   Clock network                     3.95
+   Sequential cells                  3.32
+   Combinational cells               1.43
+   Total                             111.69
+   ================================= ===========
+
+Across the whole block, internal power is 48.29 mW, switching 3.20 mW and
+leakage 2.36 mW, to which the locked macro powers are added. Each macro's
+Liberty charges 1.345 pJ on every rising and every falling edge of its clock
+pin, whether or not ``ce_in`` is high, so each of the 16 macros draws
+2.69 mW at 1.0 GHz. Only this term can be recovered by gating. The locked
+macro powers and the macro leakage stay, and so does the IR case of the
+locked limits, which takes every macro as active.
+
+12.2 Access rate of each macro
+------------------------------
+
+Each lookup reads one bank of each table, and each retire record reads and
+later writes one bank of each table. The clear writes every bank in parallel
+for 256 cycles after a reset (128 for the chooser), and March C- accesses
+every bank in every BIST cycle. The share of the workload in which each
+macro's ``ce_in`` is high, read from the sign-off activity of R15, is below
+with the clock-pin power that it gives.
+
+.. table:: Enabled share and clock-pin power of each macro
+
+   ====================== ================= ============ ============ ============
+   Bank                   Macro             Enabled (%)  2.1 (mW)     2.2 (mW)
+   ====================== ================= ============ ============ ============
+   ``u_gtc.u_bank0``      fakeram_256x64            29.2         2.69         0.79
+   ``u_gtc.u_bank1``      fakeram_256x64            44.1         2.69         1.19
+   ``u_gtc.u_bank2``      fakeram_256x64            26.9         2.69         0.72
+   ``u_gtc.u_bank3``      fakeram_256x64            38.0         2.69         1.02
+   ``u_ltc.u_bank0``      fakeram_256x64            60.3         2.69         1.62
+   ``u_ltc.u_bank1``      fakeram_256x64            27.2         2.69         0.73
+   ``u_ltc.u_bank2``      fakeram_256x64            27.7         2.69         0.75
+   ``u_ltc.u_bank3``      fakeram_256x64            18.0         2.69         0.48
+   ``u_lht.u_bank0``      fakeram7_256x32           36.1         2.69         0.97
+   ``u_lht.u_bank1``      fakeram7_256x32           27.8         2.69         0.75
+   ``u_lht.u_bank2``      fakeram7_256x32           27.6         2.69         0.74
+   ``u_lht.u_bank3``      fakeram7_256x32           43.9         2.69         1.18
+   ``u_chooser.u_bank0``  fakeram7_128x64           45.3         2.69         1.22
+   ``u_chooser.u_bank1``  fakeram7_128x64           17.4         2.69         0.47
+   ``u_chooser.u_bank2``  fakeram7_128x64           41.4         2.69         1.12
+   ``u_chooser.u_bank3``  fakeram7_128x64           25.9         2.69         0.70
+   All 16 (mean, sums)                              33.6        43.07        14.46
+   ====================== ================= ============ ============ ============
+
+The mean share is 33.6%, and the LTC bank 0 is enabled most (60.3%). The
+gating bench of section 12.8 counts the enabled cycles exactly on the RTL
+and on the netlist.
+
+12.3 Expected power
+-------------------
+
+A gated macro clock pin toggles only in enabled cycles, so the clock-pin
+power falls from 43.07 mW to 43.07 x 0.336 = 14.46 mW, a saving of
+28.61 mW. The gates cost little against that. Each gate's clock pin toggles
+in every cycle at about 2 fJ an edge, 16 x 2 x 2 fJ x 1 GHz = 0.06 mW, and
+the macro buffer that feeds it (section 12.6) now drives a 2 fF gate pin in
+place of the 25 fF macro pin. The expected power of 2.2 is therefore
+
+   111.69 - 28.61 + 0.06 = 83.1 mW,
+
+11.9 mW under the goal. The goal holds as long as the mean enabled share
+stays under about 60% (a saving of 16.7 mW plus the gates' cost). A wider
+enable, such as one set for every cycle with a lookup, would enable about
+two banks of each table in every cycle (50%) and save only about 21 mW, so
+the enable is exactly the chip enable.
+
+12.4 Clock gate
+---------------
+
+The gate is an ``itp_clock_gate`` in the collar of each bank, between the
+collar's clock and the SRAM wrapper's clock (``u_macro_gate``). Its enable
+is ``macro_ce``, the collar's chip enable after the BIST mux, which is the
+lookup, the update read or write and the clear in function, and the BIST
+access in MBIST mode. The macro's ``ce_in`` and the gate's enable are one
+net, so the gate adds no logic to the enable. An edge with ``ce_in`` low
+neither writes the macro nor gives read data that a register takes, since
+the capture register loads only after a read, so the gate changes power and
+not function. In shift the scan enable opens the gate, as it opens the
+capture gate.
+
+The RTL cell is ``ICGx1_ASAP7_75t_R``, which cannot drive the macro's
+25 fF clock pin (about 200 ps from CLK to GCLK at SS). The layout swaps it
+for ``ICGx5_ASAP7_75t_SL``, which among the kit's gates adds the least to
+the enable's path at SS, as the table shows for a load of 28 fF and slews
+of 25 ps.
+
+.. table:: Clock gates at SS for a 28 fF load
+
+   ===================== ============== ============ ============
+   Cell                  CLK to GCLK    ENA setup    Sum - 50
+                         (ps)           (ps)         (ps)
+   ===================== ============== ============ ============
+   ICGx5_ASAP7_75t_R     70.7           67.5         88.2
+   ICGx5_ASAP7_75t_L     55.1           51.6         56.7
+   ICGx4_ASAP7_75t_SL    49.2           42.1         41.3
+   ICGx5_ASAP7_75t_SL    45.6           41.0         36.6
+   ICGx8DC_ASAP7_75t_SL  29.4           71.2         50.6
+   ===================== ============== ============ ============
+
+The last column is what the enable loses against the 50 ps ``ce_in`` setup
+of the macro at an unchanged macro clock. The flow finds each gate by query
+as the driver of its macro's clock pin, places it 2 um outside that pin and
+legalizes it, so that the gated wire is a few microns long.
+
+12.5 Enable timing
+------------------
+
+The gate's clock pin sits ahead of the macro's by the gate's delay, and the
+enable must meet the gate's setup there. The lead trim of section 10.5 keeps
+the macro clock pin where it was against the launching registers, so the
+enable loses the gate's delay and wire (about 48 ps at SS) and gains the
+difference of the two setups (50 - 41 = 9 ps), about 39 ps in all. The
+limit of a path into the enable is therefore
+
+   1,000 - 33 - 41 (gate setup) - 60 (lead) - 48 (gate and wire) = 818 ps
+
+against the 857 ps of the other SRAM inputs (section 10.3).
+
+In 2.1 the chip enables kept 99.5 to 230.7 ps of setup slack at SS on the
+sign-off inputs of R15. The latest is the LTC bank 2 (99.5 ps), reached
+through the serial local lookup: the LHT read data in the capture register
+selects the LTC row and bank, and the bank decode passes the BIST mux. The
+LTC bank 1 keeps 139.8 ps on the same path, and the GTC banks 143.9 ps and
+more, from the path history and from the update queue's index. After the gate the latest enable is
+expected to keep about 60 ps, above the layout's worst path of 40.4 ps
+(run record R14), so no earlier enable is needed. A path that misses in the
+new layout is mended by repair at the gate's enable like any other, and a
+wider enable is taken only where this plan shows the path and the power
+that it gives away.
+
+Hold is easier than before. The gate's clock pin is about 26 ps ahead of
+the macro's at FF, and its enable hold is negative (about -11 ps at FF)
+against the macro's 50 ps, so the enable gains about 87 ps of hold against
+``ce_in``. The macro's own inputs, ``ce_in`` among them, keep the lead
+window and therefore the hold of 2.0.
+
+12.6 Macro clock branch and leads
+---------------------------------
+
+The macro clock branch of 2.0 runs from a tree net about 130 ps ahead of
+the macro's registers through RVT delay buffers to a macro buffer beside the
+pin. In 2.2 the macro buffer feeds the gate and the gate drives the pin, so
+the branch is tree net, delay buffers, macro buffer at 4 um from the pin,
+gate at 2 um, macro pin. The gate's clock pin is taken off the tree before
+the tree is built, as the macro pin was, and hung on the register tree
+after. The macro buffer stays ahead of the gate so that the gate sits at
+the pin (section 12.5). It toggles in every cycle, as in 2.1.
+
+The gate adds about 26 ps at FF and 46 ps at SS, a ratio of 1.75, close to
+the tree's own 1.7. The lead is still measured at the macro's clock pin,
+behind the gate, against the mean clock of the registers that drive the
+macro's other inputs, and must stay at least 30 ps at FF and at most 60 ps
+at SS. The delay buffers, the macro buffer's size and the threshold
+voltages of the buffers set it as in section 10.5, and the routed trim
+passes through the gate without changing it. The trim aims 2.5 ps inside
+the window at FF and 1 ps at SS, because the router's extraction read the
+2.0 leads up to 2.6 ps longer than sign-off did (run record R13). The 2.2
+layout is a second layout with a changed branch, so its leads on the
+sign-off inputs show whether those guards hold.
+
+12.7 Test modes and reset
+-------------------------
+
+The table below gives what the macros see in each mode.
+
+.. table:: Macro clock in each mode
+
+   ================== ============================= ======================================
+   Mode               Gate                          Macro
+   ================== ============================= ======================================
+   Function           enable is the chip enable     clocked in each accessed cycle
+   MBIST              enable is the BIST access     clocked in each BIST access cycle
+   Shift              opened by ``scan_en``         clocked in every cycle, as in 2.1
+   Capture            enable is the chip enable     clocked when the captured state enables it
+   ================== ============================= ======================================
+
+In shift the macros are clocked with whatever the shifting registers drive,
+as they are in 2.1, so their contents are not kept across a scan test. In
+capture the gate follows the chip enable that the scan state gives, which
+is exactly the macro's own behaviour with ``ce_in`` low, so capture sees
+the 2.1 macro. Scan keeps its 16 chains, since the gate is not a register,
+and the observation registers of each collar still take the enable with
+the other macro inputs, so the logic that drives each SRAM's inputs stays
+observable.
+
+The gate's latch is open while the clock is low, so its state is known one
+half cycle after its enable is known. The enable is a function of registers
+that the reset sets. During a functional reset the clear engine is held
+active, so every chip enable, and with it every gate, is high from the
+first clock edge with the reset asserted and the macros are clocked and
+written with zeros at row 0, as in 2.1. In MBIST mode the enables are low
+during reset. No register that a port reads is clocked by the gate, and
+read data reach the capture register only after a read, so a gate that is
+unknown before the first clock edge cannot leave a port unknown after
+reset. The four-state reset check of the netlist runs on 2.2 to show it.
+
+The clear then enables every bank in every cycle for 256 cycles (the
+chooser banks for 128). A lookup and an update of one bank never both
+have the bank in one cycle, since the arbiter of section 4 grants one
+access, and the gate opens once for whichever holds it. A displaced lookup
+does not enable the bank. BIST start and end change only the enable, which
+is registered in the collar, so the gate opens on the first and last
+access cycles exactly.
+
+12.8 Power grid and checks
+--------------------------
+
+The IR case is unchanged. The locked limits add the macro powers to every
+macro as if active, so gating lowers the drop of the functional workload
+only through the cells, and the BIST run, in which every macro is accessed
+in every cycle, stays the worst case as in 2.0.
+
+The gates change power, not function, so the locked testbench cannot see a
+gate left always enabled. A gating bench of the project counts each macro's
+clock pulses against the cycles in which the macro was enabled, on the RTL
+and on the final netlist, in the workload and BIST runs, and fails on a
+planted always-enabled gate and on a planted stopped gate. Hand-made
+mutants of the gate logic are run against the testbench and that bench.
