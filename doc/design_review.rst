@@ -462,3 +462,67 @@ in the plan.
        (11.3, 11.4).
      - scan shift check of the 2.1 netlist; scan description of the
        hand-off
+
+8 Review of the Macro Clock Gating
+==================================
+
+The plan of release 2.2 (plan, section 12) was given, with the
+requirements, to one review that had no part in it, before the first
+layout of 2.2. It worked the first access after reset, a lookup and an
+update on one bank, a displaced lookup, the clear, BIST start and end,
+shift to capture to function, the latest bank select at SS, hold at FF
+through the gate, the power derivation, the IR case, scan and the
+four-state latch after reset. It simulated a 2.2 collar against the 2.1
+collar for 20,000 random cycles of each macro type and with March-like
+traffic (no mismatch), the gate's latch from an unknown start, and
+computed the gate and buffer delays from the kit's Liberty. Function,
+reset, the enable budget of 818 ps, hold and the power figures worked out.
+The faults below were found, and each was fixed in the plan.
+
+.. list-table:: Review of the macro clock gating
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The plan gave the gate's FF to SS ratio (1.75) as the change of the
+       macro branch and expected the leads to close as in 2.0. The macro
+       buffer also loses the 25 fF macro pin, so the branch grows by 6 to
+       16 ps at FF and 1 to 26 ps at SS (ratio 0.1 to 1.6), the SS lead
+       comes out 6 to 11 ps higher for the same FF lead, and the buffer's
+       size spans 13 ps at FF in place of 31 ps. The gate, which drives
+       the pin, was frozen in both scripts.
+     - moderate
+     - The branch is restated (12.6). The tree stage and the routed trim
+       choose the gate's threshold voltage with the buffers', the LVT gate
+       only where the enable keeps 60 ps. The leads are read from the tree
+       stage before routing.
+     - SRAM lead report of the tree stage; clock figures check on the
+       sign-off inputs of 2.2
+   * - The plan said that gating lowers the functional IR drop only
+       through the cells and that the BIST run, with every macro accessed
+       in every cycle, stays the worst case. Sign-off adds each macro's own
+       instance power, clock-pin term included, to its locked power, and
+       the chooser banks idle for BIST rows 128 to 255 (enables high 29.2%
+       of the 2.1 BIST run against 57.7% on the other banks).
+     - minor
+     - Both statements are corrected (12.1, 12.8). The drop is signed off
+       in both modes and neither is named the worst case.
+     - sign-off ``ir`` in func and the BIST IR run
+   * - The plan expected the latest enable to keep about 60 ps. The 2.1
+       figure it starts from was taken with that bank's SS lead at 52.9 ps,
+       so at the window's edge of 60 ps it keeps about 53 ps.
+     - minor
+     - The figure is corrected (12.5). It stays above the worst path of
+       40.4 ps.
+     - sign-off setup at SS in func and mbist
+   * - The plan quoted the 2.1 enable slacks as 99.5, 139.8, 143.9 and
+       230.7 ps, which no sign-off report gives (R15: 99.3, 138.6, 144.8
+       and 230.8 ps), and called 95.0 mW 15% below 111.69 mW, which is
+       14.9%.
+     - minor
+     - The figures are taken from the sign-off timing of R15 (12.5), and
+       the goal is given as 14.9% below 2.1 (12.1).
+     - sign-off timing report of 2.2

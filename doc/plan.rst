@@ -1039,7 +1039,7 @@ and via layers up to M7; the cell layers, V7, M8, V8 and M9 must not.
 Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
 the macro's own chip enable, laid out again in the 2.0 slot by the 2.0 flow.
 Its goal is ``power_mw`` of at most 95.0 mW on the functional workload at SS
-and 1.000 ns, 15% below release 2.1. Nothing at the ports changes.
+and 1.000 ns, 14.9% below release 2.1. Nothing at the ports changes.
 
 The 2.1 sign-off (run record R15) gives 111.69 mW over the workload's
 18,954 ns. The parts of that figure are below. The macro part holds three
@@ -1069,7 +1069,8 @@ Liberty charges 1.345 pJ on every rising and every falling edge of its clock
 pin, whether or not ``ce_in`` is high, so each of the 16 macros draws
 2.69 mW at 1.0 GHz. Only this term can be recovered by gating. The locked
 macro powers and the macro leakage stay, and so does the IR case of the
-locked limits, which takes every macro as active.
+locked limits, which adds the locked macro powers to every macro as if
+active (section 12.8).
 
 12.2 Access rate of each macro
 ------------------------------
@@ -1179,17 +1180,18 @@ limit of a path into the enable is therefore
 
 against the 857 ps of the other SRAM inputs (section 10.3).
 
-In 2.1 the chip enables kept 99.5 to 230.7 ps of setup slack at SS on the
-sign-off inputs of R15. The latest is the LTC bank 2 (99.5 ps), reached
+In 2.1 the chip enables kept 99.3 to 230.8 ps of setup slack at SS in the
+sign-off timing of R15. The latest is the LTC bank 2 (99.3 ps), reached
 through the serial local lookup: the LHT read data in the capture register
 selects the LTC row and bank, and the bank decode passes the BIST mux. The
-LTC bank 1 keeps 139.8 ps on the same path, and the GTC banks 143.9 ps and
-more, from the path history and from the update queue's index. After the gate the latest enable is
-expected to keep about 60 ps, above the layout's worst path of 40.4 ps
-(run record R14), so no earlier enable is needed. A path that misses in the
-new layout is mended by repair at the gate's enable like any other, and a
-wider enable is taken only where this plan shows the path and the power
-that it gives away.
+LTC bank 1 keeps 138.6 ps on the same path, and the GTC banks 144.8 ps and
+more, from the path history. That 99.3 ps was measured with the bank's SS
+lead at 52.9 ps. At the edge of the lead window (60 ps at SS) and with the
+39 ps of the gate, the latest enable is expected to keep about 53 ps, above
+the layout's worst path of 40.4 ps (run record R14), so no earlier enable
+is needed. A path that misses in the new layout is mended by repair at the
+gate's enable like any other, and a wider enable is taken only where this
+plan shows the path and the power that it gives away.
 
 Hold is easier than before. The gate's clock pin is about 26 ps ahead of
 the macro's at FF, and its enable hold is negative (about -11 ps at FF)
@@ -1209,17 +1211,32 @@ the tree is built, as the macro pin was, and hung on the register tree
 after. The macro buffer stays ahead of the gate so that the gate sits at
 the pin (section 12.5). It toggles in every cycle, as in 2.1.
 
-The gate adds about 26 ps at FF and 46 ps at SS, a ratio of 1.75, close to
-the tree's own 1.7. The lead is still measured at the macro's clock pin,
-behind the gate, against the mean clock of the registers that drive the
-macro's other inputs, and must stay at least 30 ps at FF and at most 60 ps
-at SS. The delay buffers, the macro buffer's size and the threshold
-voltages of the buffers set it as in section 10.5, and the routed trim
-passes through the gate without changing it. The trim aims 2.5 ps inside
-the window at FF and 1 ps at SS, because the router's extraction read the
-2.0 leads up to 2.6 ps longer than sign-off did (run record R13). The 2.2
-layout is a second layout with a changed branch, so its leads on the
-sign-off inputs show whether those guards hold.
+The gate adds about 26 ps at FF and 46 ps at SS. It also takes the 25 fF
+macro pin off the macro buffer, which now drives only the gate's 2 fF clock
+pin and about 2 um of wire. For the buffers that the 2.0 tree chose, the
+branch from tree net to macro pin then grows by 6 to 16 ps at FF and by 1 to
+26 ps at SS, a ratio of 0.1 to 1.6 against the tree's 1.7. For the same
+lead at FF the lead at SS therefore comes out 6 to 11 ps higher than in 2.0,
+and the macro buffer's size, now on a light load, spans only 13 ps of delay
+at FF against 31 ps. The gate is the cell that drives the 25 fF pin, so it
+becomes the coarse knob. Its threshold voltage is chosen with the buffers'
+(``ICGx5_ASAP7_75t_SL`` or ``ICGx5_ASAP7_75t_L``), the slower one only
+where the enable keeps 60 ps of setup slack in the tree stage's own timing.
+The LVT gate adds about 4 ps at FF and 10 ps at SS, and 9 ps of enable
+setup, which the GTC, LHT and chooser enables can spare and the LTC
+enables cannot.
+
+The lead is still measured at the macro's clock pin, behind the gate,
+against the mean clock of the registers that drive the macro's other
+inputs, and must stay at least 30 ps at FF and at most 60 ps at SS. The
+delay buffers, the macro buffer's size, the threshold voltages of the
+buffers and the gate set it as in section 10.5, and the routed trim swaps
+the threshold voltage of the gate as well, with the same enable margin.
+The leads are read from the tree stage before the layout is routed. The
+trim aims 2.5 ps inside the window at FF and 1 ps at SS, because the
+router's extraction read the 2.0 leads up to 2.6 ps longer than sign-off
+did (run record R13). The 2.2 layout is a second layout with a changed
+branch, so its leads on the sign-off inputs show whether those guards hold.
 
 12.7 Test modes and reset
 -------------------------
@@ -1268,10 +1285,15 @@ access cycles exactly.
 12.8 Power grid and checks
 --------------------------
 
-The IR case is unchanged. The locked limits add the macro powers to every
-macro as if active, so gating lowers the drop of the functional workload
-only through the cells, and the BIST run, in which every macro is accessed
-in every cycle, stays the worst case as in 2.0.
+Sign-off loads each macro in the IR case with its locked macro power and
+its own instance power, which holds the clock-pin term. Gating therefore
+takes about 28.6 mW of macro current out of the functional case, while the
+locked powers stay. The BIST run does not access every macro in every
+cycle either, since the chooser banks idle for rows 128 to 255: in the 2.1
+BIST run the chip enables were high for 57.7% of the time on the GTC, LTC
+and LHT banks and 29.2% on the chooser banks. Neither run is therefore
+clearly the worst case, and the drop is signed off in both, as in 2.0,
+against the 3% of the specification (2.1: 1.22%).
 
 The gates change power, not function, so the locked testbench cannot see a
 gate left always enabled. A gating bench of the project counts each macro's
