@@ -49,6 +49,8 @@ include tools/release22.mk
 include flow/release22.mk
 include checks/release21.mk
 include tools/checks_sim21.mk
+include checks/release22.mk
+include tools/checks_sim22.mk
 
 # The last database and netlist of the flow that CI runs
 PLACED_DEF     ?= build/pnr/9_detail_place.def
@@ -70,19 +72,21 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
 # A whole run signs off every release. Releases 1.0, 1.1 and 1.2 each start
-# from the routed database of the one before, and so do 2.0 and 2.1, so the
-# two chains run side by side, each with its own thread count. The sources
-# and settings that both read are made first. The clock figures' failure
-# case of 2.0 reads the 1.2 sign-off run, so it comes after both chains.
-# SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
+# from the routed database of the one before, and so do 2.0 and 2.1, while
+# 2.2 is a layout of its own, so the three chains run side by side, each
+# with its own thread count. The sources and settings that they read are
+# made first. The clock figures' failure case of 2.0 reads the 1.2 sign-off
+# run, so it comes after the chains. SIGNOFF_FLAGS=--record refreshes
+# runs/signoff.csv.
 SIGNOFF_THREADS_1X ?= 8
 SIGNOFF_THREADS_2X ?= 4
+SIGNOFF_THREADS_22 ?= 4
 
-.PHONY: signoff-1x signoff-2x signoff-10
+.PHONY: signoff-1x signoff-2x signoff-22 signoff-10
 
 signoff:
-	$(MAKE) $(ECO_SRC)/applied $(R21_SRC)/applied $(SYNTH_DIR)/settings.txt
-	$(MAKE) -j 2 signoff-1x signoff-2x
+	$(MAKE) $(ECO_SRC)/applied $(R21_SRC)/applied $(R22_SRC)/applied $(SYNTH_DIR)/settings.txt
+	$(MAKE) -j 3 signoff-1x signoff-2x signoff-22
 	$(MAKE) r20-clock-figures-fail
 
 signoff-1x:
@@ -93,6 +97,9 @@ signoff-1x:
 signoff-2x:
 	$(MAKE) r20-signoff THREADS=$(SIGNOFF_THREADS_2X) R20_CLOCK_CASE=
 	$(MAKE) r21-signoff THREADS=$(SIGNOFF_THREADS_2X)
+
+signoff-22:
+	$(MAKE) r22-signoff THREADS=$(SIGNOFF_THREADS_22)
 
 # Release 1.0: the layout and the GDS are rebuilt first, then the
 # configuration reads the files that [files] names, the named critical paths
@@ -113,14 +120,15 @@ signoff-10: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-rep
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session
 # Views of release 1.0 in build/handoff, then those of releases 1.1, 1.2,
-# 2.0 and 2.1 in build/handoff-1.1, -1.2, -2.0 and -2.1, which second makes
-# build with these rules.
+# 2.0, 2.1 and 2.2 in build/handoff-1.1, -1.2, -2.0, -2.1 and -2.2, which
+# second makes build with these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
-ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR_DIR)),)
+ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR_DIR) $(R22_PNR_DIR)),)
 	$(MAKE) eco-handoff
 	$(MAKE) r12-handoff
 	$(MAKE) r20-handoff
 	$(MAKE) r21-handoff
+	$(MAKE) r22-handoff
 endif
 
 # ------------------------------------------------------------------------------
@@ -128,9 +136,9 @@ endif
 # ------------------------------------------------------------------------------
 
 # The function checks, the layout, the 1.1 bench, the 1.2 configuration's
-# lock and design checks, the 2.0 flow through placement and the 2.1 bench
-# run side by side (make -j4 ci)
-ci: ci-function ci-layout eco-ci r12-ci r20-ci r21-ci
+# lock and design checks, the 2.0 and 2.2 flows through placement and the
+# 2.1 bench run side by side (make -j4 ci)
+ci: ci-function ci-layout eco-ci r12-ci r20-ci r21-ci r22-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -147,4 +155,6 @@ clean:
 	    build/eco12 build/handoff-1.2 build/signoff-12-ci build/signoff-12-mbist-ir build/update-trial \
 	    build/signoff-update-trial build/r20 build/handoff-2.0 build/signoff-20-ci build/signoff-20-early \
 	    build/signoff-20-mbist-ir $(wildcard build/signoff-20-drc-*) \
-	    build/r21 build/handoff-2.1 build/signoff-21-ci build/signoff-21-mbist-ir $(wildcard build/signoff-21-drc-*)
+	    build/r21 build/handoff-2.1 build/signoff-21-ci build/signoff-21-mbist-ir $(wildcard build/signoff-21-drc-*) \
+	    build/r22 build/handoff-2.2 build/signoff-22-ci build/signoff-22-early build/signoff-22-mbist-ir \
+	    $(wildcard build/signoff-22-drc-*)

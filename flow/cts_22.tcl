@@ -286,33 +286,48 @@ for {set round 0} {$round < $sram_lead_rounds && [llength $unsettled]} {incr rou
 # The lead is a small difference of two long latencies, so the SS to FF
 # ratio of the macro path sets whether the window can be met at all. The
 # Vt of the delay buffers changes that ratio, and the macro buffer's size
-# and Vt then set the lead.
+# and Vt then set the lead. The macro buffer now drives only the gate, so
+# the gate, which drives the macro pin, is the coarse knob: a slower gate
+# is taken only where its enable keeps the margin of the settings.
+proc enable_slack {gate} {
+  set paths [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+  if {![llength $paths]} {
+    error "no timed path to [$gate getName]/ENA"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set db [ord::get_db]
 foreach name $srams {
   set buffer [dict get $buffers $name]
+  set gate [dict get $gates $name]
   set chain [delay_chain $buffer]
-  set best [list [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
+  set best [list [$gate getMaster] [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
   set best_margin [lead_margin [sram_leads $name]]
-  foreach delay_master $sram_delay_buffers {
-    foreach delay $chain {
-      $delay swapMaster [$db findMaster $delay_master]
-    }
-    foreach size $sram_clock_sizes {
-      $buffer swapMaster [$db findMaster $size]
-      set margin [lead_margin [sram_leads $name]]
-      if {$margin > $best_margin} {
-        set best_margin $margin
-        set best [list [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
+  foreach gate_master $sram_gate_cells {
+    $gate swapMaster [$db findMaster $gate_master]
+    foreach delay_master $sram_delay_buffers {
+      foreach delay $chain {
+        $delay swapMaster [$db findMaster $delay_master]
+      }
+      foreach size $sram_clock_sizes {
+        $buffer swapMaster [$db findMaster $size]
+        set margin [lead_margin [sram_leads $name]]
+        if {$margin > $best_margin && [enable_slack $gate] >= $sram_gate_enable_slack} {
+          set best_margin $margin
+          set best [list [$gate getMaster] [$buffer getMaster] [lmap delay $chain {$delay getMaster}]]
+        }
       }
     }
   }
-  lassign $best buffer_master delay_masters
+  lassign $best gate_master buffer_master delay_masters
+  $gate swapMaster $gate_master
   $buffer swapMaster $buffer_master
   foreach delay $chain master $delay_masters {
     $delay swapMaster $master
   }
-  puts [format "%s: %s after %d delay buffers, margin %.1f ps" $name [$buffer_master getName] \
-    [llength $chain] $best_margin]
+  puts [format "%s: %s and %s after %d delay buffers, margin %.1f ps, enable slack %.1f ps" $name \
+    [$gate_master getName] [$buffer_master getName] [llength $chain] $best_margin [enable_slack $gate]]
 }
 estimate_parasitics -placement
 
@@ -323,12 +338,13 @@ foreach name $srams {
 }
 
 set report [open $build_dir/reports/sram_lead.txt w]
-puts $report [format "%-44s %9s %9s %9s %6s  %-20s %s" macro launch_ps lead_ff lead_ss delays buffer gate]
+puts $report [format "%-44s %9s %9s %9s %6s  %-20s %-22s %s" macro launch_ps lead_ff lead_ss delays buffer gate enable_ps]
 dict for {name launch} $launches {
   lassign [dict get $leads $name] lead_ff lead_ss
   set count [expr {[dict exists $delays $name] ? [dict get $delays $name] : 0}]
-  puts $report [format "%-44s %9.1f %9.1f %9.1f %6d  %-20s %s" $name $launch $lead_ff $lead_ss $count \
-    [[[dict get $buffers $name] getMaster] getName] [[[dict get $gates $name] getMaster] getName]]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %6d  %-20s %-22s %.1f" $name $launch $lead_ff $lead_ss $count \
+    [[[dict get $buffers $name] getMaster] getName] [[[dict get $gates $name] getMaster] getName] \
+    [enable_slack [dict get $gates $name]]]
   if {$lead_ff < $sram_lead_min || $lead_ss > $sram_lead_max} {
     puts "Warning: $name leads its launching registers by [format "%.1f ps at FF and %.1f ps at SS" $lead_ff $lead_ss]"
   }

@@ -131,23 +131,42 @@ proc combinations {lists} {
   return $result
 }
 
+# The macro's gate takes part with the Vts of the settings, and a
+# combination is kept only where the gate's enable keeps its margin.
+proc enable_slack {gate} {
+  set paths [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+  if {![llength $paths]} {
+    error "no timed path to [$gate getName]/ENA"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set report [open $build_dir/reports/sram_lead_trim.txt w]
-puts $report [format "%-44s %9s %9s %9s %9s %6s" macro before_ff before_ss after_ff after_ss swaps]
+puts $report [format "%-44s %9s %9s %9s %9s %6s  %-22s %s" macro before_ff before_ss after_ff after_ss swaps gate enable_ps]
 set total_swaps 0
 foreach name $srams {
   set before [list [sram_lead $name ff] [sram_lead $name ss]]
   set swaps 0
   if {[lead_margin $name] < $sram_trim_margin} {
-    set chain [clock_chain $name]
+    set gate [$block findInst [string map {.g_sram.u_sram.u_macro .u_macro_gate.u_icg} $name]]
+    set chain [concat [list $gate] [clock_chain $name]]
     set start [lmap buffer $chain {$buffer getMaster}]
     set best $start
     set best_margin [lead_margin $name]
-    foreach masters [combinations [lmap master $start {vt_masters $master}]] {
+    set choices [lmap master $start {vt_masters $master}]
+    set gate_choices {}
+    foreach master [lindex $choices 0] {
+      if {[$master getName] in $sram_gate_cells} {
+        lappend gate_choices $master
+      }
+    }
+    lset choices 0 $gate_choices
+    foreach masters [combinations $choices] {
       foreach buffer $chain master $masters {
         $buffer swapMaster $master
       }
       set margin [lead_margin $name]
-      if {$margin > $best_margin + 0.05} {
+      if {$margin > $best_margin + 0.05 && [enable_slack $gate] >= $sram_gate_enable_slack} {
         set best $masters
         set best_margin $margin
       }
@@ -160,8 +179,9 @@ foreach name $srams {
     }
   }
   incr total_swaps $swaps
-  puts $report [format "%-44s %9.1f %9.1f %9.1f %9.1f %6d" $name {*}$before \
-    [sram_lead $name ff] [sram_lead $name ss] $swaps]
+  set gate [$block findInst [string map {.g_sram.u_sram.u_macro .u_macro_gate.u_icg} $name]]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %9.1f %6d  %-22s %.1f" $name {*}$before \
+    [sram_lead $name ff] [sram_lead $name ss] $swaps [[$gate getMaster] getName] [enable_slack $gate]]
 }
 close $report
 puts "lead trim: $total_swaps Vt swaps"

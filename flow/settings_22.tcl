@@ -23,3 +23,9 @@ set sram_buffer_offset 4.0
 # from CLK to GCLK at 28 fF and 41.0 ps of enable setup, against 50 ps of
 # chip-enable setup at the macro (plan section 12.4).
 set sram_gate_cell     ICGx5_ASAP7_75t_SL
+
+# The gate is also a knob of the lead, since it alone drives the macro's
+# 25 fF pin. The LVT gate adds about 10 ps at SS and 9 ps of enable setup,
+# so it is taken only where the enable keeps this much setup slack.
+set sram_gate_cells        {ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_L}
+set sram_gate_enable_slack 60
