@@ -16,7 +16,7 @@ R22_SUBMAKE      = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
                    PNR_SDC_FUNC=$(R12_SDC_FUNC) PNR_SDC_MBIST=$(R12_SDC_MBIST) PNR_SDC_SHIFT=$(R12_SDC_SHIFT) \
                    PNR_SDC_SOURCED="$(R12_SDCS)" PNR_VARIANT_SETTINGS=flow/settings_22.tcl \
                    PNR_MACROS_TCL=flow/macros_20.tcl PNR_CTS_TCL=flow/cts_22.tcl PNR_PLACE_START=6_spares \
-                   PNR_TRIM_TCL=flow/lead_trim_22.tcl PNR_FINISH_FROM=15_lead_trim \
+                   PNR_TRIM_TCL=flow/lead_trim_22.tcl PNR_FINISH_FROM=16_eco_setup \
                    PLACED_DEF=$(R22_PNR_DIR)/9_detail_place.def PLACED_NETLIST=$(R22_PNR_DIR)/9_detail_place.v
 
 .PHONY: r22-place r22-cts r22-layout
@@ -27,6 +27,11 @@ R22_SUBMAKE      = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
 r22-place: $(R22_SYNTH_NETLIST)
 	$(R22_SUBMAKE) place-reports place-picture
+
+# Func setup mended on the trimmed database, after the shift stage's hold
+# buffers. The rule serves the 2.2 folder that R22_SUBMAKE names.
+$(PNR_DIR)/16_eco_setup.odb: $(PNR_DIR)/15_lead_trim.odb flow/eco_setup.tcl $(PNR_SDC_FUNC) $(PNR_SDC_SOURCED) $(ROUTE_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/16_eco_setup.log flow/eco_setup.tcl
 
 # The clock tree stage alone, whose SRAM lead report is read before routing
 r22-cts: $(R22_SYNTH_NETLIST)
