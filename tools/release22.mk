@@ -45,15 +45,14 @@ $(R22_DIR)/equivalence-routed.done: $(R22_PNR_DIR)/final.v $(R22_EQ_INPUTS)
 	$(call r22_equivalence,$(basename $@),$<)
 	touch $@
 
-# Failure case: the placed 2.2 netlist with the enable of one macro's clock
-# gate tied high (the gate always open) is still equal at the ports, since
-# the gate changes power, not function; the case that must differ is one
-# gate's clock input tied low (a stopped macro), which must end in a
-# difference with the 2.2 RTL, not in a pass or a crash.
-$(R22_DIR)/equivalence-bad/different: $(R22_PNR_DIR)/9_detail_place.v $(R22_EQ_INPUTS)
+# Failure case: a gate with its enable tied high changes power only, so it
+# is no failure case here. One with its clock input tied low (a stopped
+# LTC bank 0) must end in a difference with the 2.2 RTL, not in a pass or
+# a crash. The gating bench plants it.
+$(R22_DIR)/equivalence-bad/different: $(R22_PNR_DIR)/9_detail_place.v $(R22_EQ_INPUTS) checks/gating.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	perl -0pe 'if (!$$done && s/(ICGx\w+_ASAP7_75t_\w+ \\u_ltc\.u_bank0\.u_macro_gate\.u_icg \(\s*\.CLK\()[^)]*\)/$${1}1'"'"'b0)/) { $$done = 1 }' $< > $(@D)/bad.v
+	$(PYTHON3) checks/gating.py plant --netlist $< --out $(@D)/bad.v --macro u_ltc.u_bank0 --fault stopped
 	if cmp -s $< $(@D)/bad.v; then echo "equivalence failure case: no macro clock gate to stop" >&2; exit 1; fi
 	if $(call r22_equivalence,$(@D)/job,$(@D)/bad.v) > $(@D)/job.log 2>&1; then \
 	    echo "equivalence failure case: the changed netlist passed" >&2; exit 1; fi
