@@ -12,7 +12,7 @@ endif
 GATING_THREADS ?= 2
 
 # ------------------------------------------------------------------------------
-# Testbench with the gate probe
+# Testbenches with the gate probe
 # ------------------------------------------------------------------------------
 
 # The 2.2 testbench runs unchanged, with the probe bound into every macro
@@ -30,6 +30,18 @@ $(addprefix $(1)/,$(addsuffix .log,$(R22_GATING_TESTS))): $(1)/%.log: $(1)/files
 	$$(call poppy_run,-f $$< --top itp_tb -nospecify +test=$$* +period_ns=$$(R22_GATING_PERIOD) \
 	    --threads $$(GATING_THREADS) --build-threads $$(GATING_THREADS) \
 	    --cache $(1)/cache-$$*,$$(R22_GATING_TIMEOUT),$$@)
+
+# The shift bench takes the locked testbench's place, and the probe reads
+# the block pins under its top
+$(1)/shift.f: $(3) $$(R22_GATING_MODELS) checks/gating_probe.sv checks/gating_shift_tb.sv
+	mkdir -p $$(@D)
+	printf '%s\n' $$(R22_GATING_MODELS) $(2) checks/gating_probe.sv checks/gating_shift_tb.sv \
+	    $$(addprefix -v ,$$(CHECK_CELL_MODELS)) > $$@
+
+$(1)/shift.log: $(1)/shift.f
+	$$(call poppy_run,-f $$< --top gating_shift_tb -nospecify +define+GATING_BLOCK=gating_shift_tb.dut \
+	    +period_ns=$$(R22_GATING_SHIFT_PERIOD) --threads $$(GATING_THREADS) --build-threads $$(GATING_THREADS) \
+	    --cache $(1)/cache-shift,$$(R22_GATING_TIMEOUT),$$@)
 endef
 
 $(eval $(call r22_gating_run,$(R22_GATING_RTL_DIR),$(R22_GATING_RTL),$(R22_GATING_RTL)))
