@@ -8,6 +8,7 @@ import argparse
 import os
 import re
 import sys
+from collections import namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as gates  # noqa: E402
@@ -18,7 +19,8 @@ MACROS = [f"u_{table}.u_bank{bank}" for table in TABLES for bank in range(4)]
 
 MACRO_PATH = re.compile(r"u_(gtc|ltc|lht|chooser)\.u_bank([0-3])\.g_sram\.u_sram\.u_macro\b")
 PROBE_LINE = re.compile(r"GATING macro (\S+(?: \S+)?) accessed (\d+) pulses (\d+) cycles (\d+) "
-                        r"stray_cycles (\d+) unknown_enables (\d+) unknown_clocks (\d+)")
+                        r"stray_cycles (\d+) unknown_enables (\d+) unknown_clocks (\d+) "
+                        r"shifted (\d+) shift_idle (\d+) shift_misses (\d+)")
 
 
 # ----------------------------------------------------------------------------
@@ -69,14 +71,15 @@ def views(arguments):
 # ----------------------------------------------------------------------------
 
 # Netlist pin and value of each planted fault
-NETLIST_FAULTS = {"open": ("ENA", "1'b1"), "stopped": ("CLK", "1'b0")}
+NETLIST_FAULTS = {"open": ("ENA", "1'b1"), "stopped": ("CLK", "1'b0"), "scan_low": ("SE", "1'b0")}
 
 # The collar knows its table only by its parameters, which single out the
 # LHT (32 data bits) and the chooser (128 rows).
 RTL_TABLES = {"lht": "DATA_BITS == 32", "chooser": "ADDR_BITS == 7"}
 RTL_FAULTS = {
-    "open":    (".enable    (macro_ce),", ".enable    (PLANTED ? 1'b1 : macro_ce),"),
-    "stopped": (".clk       (clk),", ".clk       (PLANTED ? 1'b0 : clk),"),
+    "open":     (".enable    (macro_ce),", ".enable    (PLANTED ? 1'b1 : macro_ce),"),
+    "stopped":  (".clk       (clk),", ".clk       (PLANTED ? 1'b0 : clk),"),
+    "scan_low": (".scan_en   (scan_en),", ".scan_en   (PLANTED ? 1'b0 : scan_en),"),
 }
 
 
@@ -108,8 +111,11 @@ def plant_netlist(arguments):
     body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({value})", text[start:end])
     if count != 1:
         raise gates.Unreadable(f"{name} has {count} pins {pin}")
-    with open(arguments.out, "w") as out:
-        out.write(text[:start] + body + text[end:])
+    try:
+        with open(arguments.out, "w") as out:
+            out.write(text[:start] + body + text[end:])
+    except OSError as error:
+        raise gates.Unreadable(f"planted netlist: {error}")
     print(f"{name} ({cell}) pin {pin} tied to {value}")
     return 0
 
@@ -149,6 +155,21 @@ def plant_sources(arguments):
 # Judge
 # ----------------------------------------------------------------------------
 
+Counts = namedtuple("Counts", "accessed pulses cycles stray_cycles unknown_enables unknown_clocks "
+                              "shifted shift_idle shift_misses")
+
+
+class Verdicts:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def report(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'} {text}")
+        self.passed += ok
+        self.failed += not ok
+
+
 def judge(arguments):
     label = arguments.run
     try:
@@ -160,6 +181,7 @@ def judge(arguments):
     exit_code = None
     passes = 0
     bench_failures = []
+    shift_lengths = []
     counts = {}
     problems = []
     for line in lines:
@@ -170,6 +192,8 @@ def judge(arguments):
             passes += 1
         elif line.startswith("BENCH FAIL"):
             bench_failures.append(line)
+        elif match := re.fullmatch(r"SHIFT CYCLES (\d+)", line):
+            shift_lengths.append(int(match.group(1)))
         elif line.startswith("GATING"):
             match = PROBE_LINE.fullmatch(line)
             path = MACRO_PATH.search(match.group(1).replace("\\", "")) if match else None
@@ -179,7 +203,7 @@ def judge(arguments):
             macro = f"u_{path.group(1)}.u_bank{path.group(2)}"
             if macro in counts:
                 problems.append(f"{macro} reported twice")
-            counts[macro] = tuple(int(match.group(index)) for index in range(2, 8))
+            counts[macro] = Counts(*(int(match.group(index)) for index in range(2, 11)))
 
     missing = [macro for macro in MACROS if macro not in counts]
     if exit_code != 0 or problems or missing:
@@ -188,50 +212,88 @@ def judge(arguments):
         print(f"FAIL gating {label}: the run did not finish ({', '.join(reasons)}, see {arguments.log})")
         return 2
 
-    passed = 0
-    failed = 0
-
-    def report(ok, text):
-        nonlocal passed, failed
-        print(f"{'PASS' if ok else 'FAIL'} {text}")
-        passed += ok
-        failed += not ok
-
-    if bench_failures:
-        report(False, f"testbench: {bench_failures[0]}")
-    else:
-        report(passes == 1, "testbench: BENCH PASS" if passes == 1 else f"testbench: {passes} BENCH PASS lines")
-
-    every_cycles = {count[2] for count in counts.values()}
+    every_cycles = {count.cycles for count in counts.values()}
     if len(every_cycles) != 1 or 0 in every_cycles:
         print(f"FAIL gating {label}: clk cycles differ between the macros or are zero ({sorted(every_cycles)})")
         return 2
     cycles = every_cycles.pop()
 
-    for macro in MACROS:
-        accessed, pulses, _, stray_cycles, unknown_enables, unknown_clocks = counts[macro]
-        figures = (f"{macro:<17} accessed {accessed:6d} pulses {pulses:6d} cycles {cycles:6d} "
-                   f"share {100.0 * accessed / cycles:6.2f} %")
-        if unknown_enables or unknown_clocks:
-            report(False, f"{figures}: {unknown_enables} edges with an unknown chip enable or scan_en, "
-                          f"{unknown_clocks} unknown levels on the macro clock")
-        elif accessed == 0:
-            report(False, f"{figures}: never accessed")
-        elif pulses > accessed:
-            report(False, f"{figures}: {pulses - accessed} more pulses than accessed cycles")
-        elif pulses < accessed:
-            report(False, f"{figures}: {accessed - pulses} accessed cycles without a pulse")
-        elif stray_cycles:
-            report(False, f"{figures}: {stray_cycles} cycles in which the pulses and the access differ")
-        else:
-            report(True, figures)
+    verdicts = Verdicts()
+    if arguments.shift:
+        judge_shift(verdicts, counts, cycles, shift_lengths, bench_failures)
+        totals = (f"shifted {sum(count.shifted for count in counts.values())}, "
+                  f"pulses {sum(count.pulses for count in counts.values())}")
+    else:
+        judge_function(verdicts, counts, cycles, passes, bench_failures)
+        accessed_total = sum(count.accessed for count in counts.values())
+        totals = (f"accessed {accessed_total}, pulses {sum(count.pulses for count in counts.values())}, "
+                  f"mean share {100.0 * accessed_total / (cycles * len(counts)):.2f} %")
+    print(f"SUMMARY {label}: {len(counts)} macros, {cycles} cycles, {totals}")
+    print(f"{verdicts.passed} passed, {verdicts.failed} failed")
+    return 1 if verdicts.failed else 0
 
-    accessed_total = sum(count[0] for count in counts.values())
-    pulses_total = sum(count[1] for count in counts.values())
-    print(f"SUMMARY {label}: {len(counts)} macros, {cycles} cycles, accessed {accessed_total}, "
-          f"pulses {pulses_total}, mean share {100.0 * accessed_total / (cycles * len(counts)):.2f} %")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+
+def judge_function(verdicts, counts, cycles, passes, bench_failures):
+    """Pulses against accessed cycles in a run of the locked testbench."""
+    if bench_failures:
+        verdicts.report(False, f"testbench: {bench_failures[0]}")
+    else:
+        verdicts.report(passes == 1, "testbench: BENCH PASS" if passes == 1
+                        else f"testbench: {passes} BENCH PASS lines")
+
+    for macro in MACROS:
+        count = counts[macro]
+        figures = (f"{macro:<17} accessed {count.accessed:6d} pulses {count.pulses:6d} cycles {cycles:6d} "
+                   f"share {100.0 * count.accessed / cycles:6.2f} %")
+        if count.unknown_enables or count.unknown_clocks:
+            verdicts.report(False, f"{figures}: {count.unknown_enables} edges with an unknown chip enable "
+                                   f"or scan_en, {count.unknown_clocks} unknown levels on the macro clock")
+        elif count.shifted:
+            verdicts.report(False, f"{figures}: scan_en high in {count.shifted} cycles")
+        elif count.accessed == 0:
+            verdicts.report(False, f"{figures}: never accessed")
+        elif count.pulses > count.accessed:
+            verdicts.report(False, f"{figures}: {count.pulses - count.accessed} more pulses than accessed cycles")
+        elif count.pulses < count.accessed:
+            verdicts.report(False, f"{figures}: {count.accessed - count.pulses} accessed cycles without a pulse")
+        elif count.stray_cycles:
+            verdicts.report(False, f"{figures}: {count.stray_cycles} cycles in which the pulses and the access differ")
+        else:
+            verdicts.report(True, figures)
+
+
+def judge_shift(verdicts, counts, cycles, shift_lengths, bench_failures):
+    """One pulse in every cycle of scan shift, whatever the chip enable."""
+    if bench_failures:
+        verdicts.report(False, f"testbench: {bench_failures[0]}")
+    elif len(shift_lengths) != 1:
+        verdicts.report(False, f"testbench: {len(shift_lengths)} SHIFT CYCLES lines")
+    else:
+        verdicts.report(shift_lengths[0] == cycles, f"testbench: {shift_lengths[0]} shift cycles, {cycles} counted")
+
+    # Every fault of a macro is listed, the missed pulses first. A gate that
+    # stays closed in shift also leaves unknown clock levels on a netlist,
+    # where the chip enable is unknown until the chains have filled.
+    for macro in MACROS:
+        count = counts[macro]
+        figures = (f"{macro:<17} shifted {count.shifted:6d} pulses {count.pulses:6d} cycles {cycles:6d} "
+                   f"enable not high {count.shift_idle:6d}")
+        faults = []
+        if count.shift_misses:
+            faults.append(f"{count.shift_misses} shift cycles without a pulse")
+        if count.pulses > count.shifted:
+            faults.append(f"{count.pulses - count.shifted} more pulses than shift cycles")
+        if count.stray_cycles > count.shift_misses:
+            faults.append(f"{count.stray_cycles - count.shift_misses} further cycles with a wrong pulse count")
+        if count.unknown_clocks:
+            faults.append(f"{count.unknown_clocks} unknown levels on the macro clock")
+        if count.unknown_enables:
+            faults.append(f"{count.unknown_enables} edges with an unknown scan_en")
+        if count.shifted != cycles:
+            faults.append(f"{cycles - count.shifted} cycles out of shift")
+        if count.shift_idle == 0:
+            faults.append("the chip enable was high in every shift cycle, so the scan input went untested")
+        verdicts.report(not faults, f"{figures}: {', '.join(faults)}" if faults else figures)
 
 
 def main():
@@ -240,7 +302,7 @@ def main():
     setup = commands.add_parser("views", help="LVT and SLVT cell views for a netlist run")
     setup.add_argument("--netlist", required=True)
     setup.add_argument("--out", required=True)
-    case = commands.add_parser("plant", help="an open or stopped gate on one macro")
+    case = commands.add_parser("plant", help="an open, stopped or scan-blind gate on one macro")
     case.add_argument("--macro", required=True, choices=MACROS)
     case.add_argument("--fault", required=True, choices=sorted(NETLIST_FAULTS))
     target = case.add_mutually_exclusive_group(required=True)
@@ -250,6 +312,7 @@ def main():
     verdict = commands.add_parser("judge", help="pulses against accesses in a run")
     verdict.add_argument("--log", required=True)
     verdict.add_argument("--run", required=True, help="name of the run in the report")
+    verdict.add_argument("--shift", action="store_true", help="a run of the shift testbench")
     arguments = parser.parse_args()
 
     try:

@@ -27,7 +27,7 @@ module gating_probe (
     bit counting    = 1'b0;
 
     // ------------------------------------------------------------------------
-    // Accesses
+    // Accesses and shift cycles
     // ------------------------------------------------------------------------
 
     // The chip enable and scan_en are followed through the low phase of clk
@@ -36,10 +36,13 @@ module gating_probe (
     // and this block in.
     logic   enable_before_edge = 1'b0;
     logic   scan_before_edge   = 1'b0;
-    bit     access_now         = 1'b0;
+    bit     pulse_due          = 1'b0;
+    bit     shift_now          = 1'b0;
     longint cycles             = 0;
     longint accessed           = 0;
     longint unknown_enables    = 0;
+    longint shifted            = 0;
+    longint shift_idle         = 0;
 
     always @(block_clk or chip_enable or scan_en) begin
         if (block_clk === 1'b0) begin
@@ -48,14 +51,24 @@ module gating_probe (
         end
     end
 
+    // With scan_en high the gate must open whatever its enable holds, so a
+    // shift cycle needs no known chip enable. The cycles in which the enable
+    // was not high are counted, since only they show the gate's scan input.
     always @(posedge block_clk) begin
         if (counting) begin
             cycles++;
-            if ($isunknown({enable_before_edge, scan_before_edge})) begin
+            if ($isunknown(scan_before_edge)) begin
                 unknown_enables++;
-            end else if (enable_before_edge && !scan_before_edge) begin
+            end else if (scan_before_edge) begin
+                shifted++;
+                if (enable_before_edge !== 1'b1) shift_idle++;
+                pulse_due = 1'b1;
+                shift_now = 1'b1;
+            end else if ($isunknown(enable_before_edge)) begin
+                unknown_enables++;
+            end else if (enable_before_edge) begin
                 accessed++;
-                access_now = 1'b1;
+                pulse_due = 1'b1;
             end
         end
         if (block_rst_n === 1'b0 && reset_edges < RESET_EDGES) reset_edges++;
@@ -90,14 +103,17 @@ module gating_probe (
 
     // A gated clock rises with clk and falls with it, so the falling edge
     // closes the cycle: it must have held one pulse if the macro was
-    // accessed and none otherwise. Equal totals alone would pass an enable
-    // that is one cycle late.
+    // accessed or shifting and none otherwise. Equal totals alone would pass
+    // an enable that is one cycle late.
     longint stray_cycles = 0;
+    longint shift_misses = 0;
 
     task automatic close_cycle();
-        if (counting && pulses_now != int'(access_now)) stray_cycles++;
+        if (counting && pulses_now != int'(pulse_due)) stray_cycles++;
+        if (counting && shift_now && pulses_now == 0) shift_misses++;
         pulses_now = 0;
-        access_now = 1'b0;
+        pulse_due  = 1'b0;
+        shift_now  = 1'b0;
     endtask
 
     always @(negedge block_clk) begin
@@ -113,8 +129,9 @@ module gating_probe (
     // above has closed the last cycle.
     final begin
         close_cycle();
-        $display("GATING macro %m accessed %0d pulses %0d cycles %0d stray_cycles %0d unknown_enables %0d unknown_clocks %0d",
-                 accessed, pulses, cycles, stray_cycles, unknown_enables, unknown_clocks);
+        $display("GATING macro %m accessed %0d pulses %0d cycles %0d stray_cycles %0d unknown_enables %0d unknown_clocks %0d shifted %0d shift_idle %0d shift_misses %0d",
+                 accessed, pulses, cycles, stray_cycles, unknown_enables, unknown_clocks,
+                 shifted, shift_idle, shift_misses);
     end
 
 endmodule
@@ -124,27 +141,32 @@ endmodule
 // ------------------------------------------------------------------------------
 
 // Every instance of the three macro models carries a probe, so the RTL and a
-// gate netlist need no list of paths. The block pins are read at the top.
+// gate netlist need no list of paths. The block pins are read at the top of
+// the locked testbench, or of the bench that GATING_BLOCK names.
+`ifndef GATING_BLOCK
+`define GATING_BLOCK itp_tb.dut
+`endif
+
 bind fakeram_256x64 gating_probe u_gating_probe (
     .macro_clk   (clk),
     .chip_enable (ce_in),
-    .block_clk   (itp_tb.dut.clk),
-    .block_rst_n (itp_tb.dut.rst_n),
-    .scan_en     (itp_tb.dut.scan_en)
+    .block_clk   (`GATING_BLOCK.clk),
+    .block_rst_n (`GATING_BLOCK.rst_n),
+    .scan_en     (`GATING_BLOCK.scan_en)
 );
 
 bind fakeram7_256x32 gating_probe u_gating_probe (
     .macro_clk   (clk),
     .chip_enable (ce_in),
-    .block_clk   (itp_tb.dut.clk),
-    .block_rst_n (itp_tb.dut.rst_n),
-    .scan_en     (itp_tb.dut.scan_en)
+    .block_clk   (`GATING_BLOCK.clk),
+    .block_rst_n (`GATING_BLOCK.rst_n),
+    .scan_en     (`GATING_BLOCK.scan_en)
 );
 
 bind fakeram7_128x64 gating_probe u_gating_probe (
     .macro_clk   (clk),
     .chip_enable (ce_in),
-    .block_clk   (itp_tb.dut.clk),
-    .block_rst_n (itp_tb.dut.rst_n),
-    .scan_en     (itp_tb.dut.scan_en)
+    .block_clk   (`GATING_BLOCK.clk),
+    .block_rst_n (`GATING_BLOCK.rst_n),
+    .scan_en     (`GATING_BLOCK.scan_en)
 );
