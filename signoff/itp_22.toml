@@ -194,3 +194,4 @@ name    = "open_macro_gate"
 build   = "python3 checks/gating.py plant --netlist build/r22/pnr/final.v --out build/r22/planted.v --macro u_lht.u_bank2 --fault open && mv build/r22/planted.v build/r22/pnr/final.v"
 command = "make r22-gating-netlist R22_GATING_NETLIST=build/r22/pnr/final.v"
 says    = "more pulses than accessed cycles"
+needs   = ["build/r22/pnr/final.v"]
