@@ -89,3 +89,21 @@ itp-2.1,setup_slack_ns,0.04091
 itp-2.1,synth_cells,28046
 itp-2.1,timed_endpoints,71890
 itp-2.1,wire_length_um,271386
+itp-2.2,bench_lookup_latency_cycles,6
+itp-2.2,bench_lookup_stall_cycles,0
+itp-2.2,bench_mbist_cycles,2571
+itp-2.2,bench_redirect_restore_cycles,1
+itp-2.2,bench_update_rate_pct,50
+itp-2.2,cell_area_um2,5962.9
+itp-2.2,core_area_um2,22052.2
+itp-2.2,die_area_um2,22698.4
+itp-2.2,excepted_endpoints,2002
+itp-2.2,exceptions,18
+itp-2.2,hold_slack_ns,0.008481
+itp-2.2,max_delays_ns,1
+itp-2.2,period_ns,1
+itp-2.2,power_mw,83.0583
+itp-2.2,setup_slack_ns,0.017978
+itp-2.2,synth_cells,28232
+itp-2.2,timed_endpoints,71954
+itp-2.2,wire_length_um,279941
