@@ -434,3 +434,71 @@ SPEF, SDC, the scan and BIST descriptions, and the spare-cell list
 (``itp_spare_cells.txt``), which marks each used spare with what it now
 does. A top level built for 2.0 takes 2.1 with no change of floorplan or
 supply; only its timing views, netlist, GDS and test patterns are new.
+
+15 Release 2.2
+==============
+
+Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
+the macro's own chip enable (plan, section 12), laid out again in the 2.0
+slot by the 2.0 flow. The ports, their function and budgets, the outline,
+pins, supply pins and abstract, the port-register and SRAM-lead figures of
+section 13 and the constraints of 2.0 stand. What differs from 2.1 is
+below, with the figures of run record R17.
+
+.. table:: Release 2.2 against 2.1
+
+   ============================ ====================================================
+   Item                         2.2
+   ============================ ====================================================
+   Function                     that of 2.1, at the ports in every mode
+   Layout                       new, in the 2.0 slot (die, core, macro fields, pins,
+                                grid, M7 reservation and spare-cell groups of 2.0)
+   Power, functional workload   83.06 mW at SS and 1.000 ns (2.1: 111.69 mW)
+   Power, BIST workload         88.74 mW (2.1: 109.93 mW)
+   Static drop                  0.81% in func and mbist (2.1: 1.22%)
+   Macro clock                  one clock gate per macro beside its clock pin
+   Registers                    the 2.1 set; the gates are no registers
+   Scan chains                  16, stitched anew; the order differs from 2.1
+   Constraints                  ``constraints/itp12_func.sdc``, ``itp12_mbist.sdc``
+                                and ``itp12_shift.sdc``, as for 2.0
+   ============================ ====================================================
+
+15.1 Macro clock gates
+----------------------
+
+Each macro's clock pin is driven by ``u_<table>.u_bank<n>.u_macro_gate.u_icg``,
+a kit clock gate whose enable is the macro's ``ce_in`` net, so the macro is
+clocked only in the cycles in which it is accessed. The gate's cell (one of
+``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC``, in LVT or SLVT) is
+chosen by the clock tree stage for the macro's lead. The gates add no
+exception to the constraints: the enable is timed at the gate by its
+Liberty setup and hold, and the macro's inputs keep their SRAM lead of 30 to
+60 ps, now measured at the macro pin behind the gate. A top level that
+checks clock gating on the block's netlist will find 16 more integrated
+gates than in 2.1.
+
+15.2 Test modes
+---------------
+
+The gates' test enable is ``scan_en``, so every macro is clocked in every
+shift cycle, as in 2.1, and the macros' contents are not kept across a scan
+test. In capture and in BIST the gate follows the chip enable, which gives
+the macro exactly its 2.1 behaviour, since an edge with ``ce_in`` low does
+nothing that a register takes. During a functional reset the clear engine
+holds every chip enable high, so every gate is open and row 0 of each macro
+is written, as in 2.1. Scan keeps 16 chains within 5%, and the observation
+registers of each collar still take the chip enable with the other macro
+inputs. The chains are stitched by location on the new placement, so test
+patterns made for 2.1 must be made again for 2.2, from the STIL
+description of the hand-off.
+
+15.3 Views
+----------
+
+``make handoff`` builds the 2.2 views in ``build/handoff-2.2``: GDS, netlist,
+DEF, the LEF abstract (compared pin by pin with that of 2.0), Liberty per
+mode and corner from the 2.2 constraints at 1.000 ns, SPEF, SDC, the scan and
+BIST descriptions and the spare-cell list. A top level built for 2.1 takes
+2.2 with no change of floorplan or supply. Its timing views, netlist, GDS,
+test patterns and power figures are new, and its IR case can use the lower
+macro currents.

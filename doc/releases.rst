@@ -1,0 +1,410 @@
+.. ===========================================================================
+.. releases.rst
+.. Release histories of the predictor
+.. ===========================================================================
+
+=============================
+Tamalpais-ITP Release History
+=============================
+
+1 Release 2.2
+=============
+
+Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
+the macro's own chip enable, laid out again in the 2.0 slot (plan, section
+12). The RTL change is ``eco/rtl22.patch`` on top of the 1.1 and 2.1
+patches, built into ``build/r22/src``: a clock gate in each collar between
+the collar's clock and the SRAM wrapper, enabled by the chip enable after
+the BIST mux. The 2.1 model and testbench run on it unchanged and pass all
+twelve runs at 1.000 ns. The plan's independent review found four faults,
+fixed in the plan and listed in the design review, section 8.
+
+The layout is the 2.0 flow (``make r22-layout``) with the same die, core,
+macro fields, pins, power grid, M7 reservation and spare-cell groups. The
+tree stage (``flow/cts_22.tcl``) places each gate beside its macro's clock
+pin, hangs it on the register tree through the macro buffer and chooses
+the gate's cell for the lead, and the routed trim (``flow/lead_trim_22.tcl``)
+swaps Vts through the gate. A last stage (``flow/eco_setup.tcl``) mends func
+setup by Vt swaps where the shift stage's hold buffers lengthened a scan
+input. The configuration ``signoff/itp_22.toml`` includes the locked 2.2
+limits, which add a goal of ``power_mw`` at most 95.0 to those of 2.0, and
+plants an always-enabled gate that the project's gating bench must catch.
+
+.. table:: Runs of release 2.2
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R17   fbbe31f ``make r22-signoff``,         every check but ``faults`` passed;
+                 with ``--record``             ``faults`` passed alone on 32919b7
+   ===== ======= ============================= ===================================
+
+R17 gave ``power_mw`` 83.06 mW on the functional workload at SS and
+1.000 ns (2.1: 111.69 mW), setup +18.0 ps at SS, hold +8.5 ps at FF, a
+static drop of 0.81%, and SRAM leads of 30.7 to 37.6 ps at FF and at most
+57.9 ps at SS behind the gates. The gating bench counts 101,734 accessed
+cycles and as many macro clock pulses in the workload run, 33.55% of the
+cycles (run record R17, section 1).
+
+2 Release 2.1
+=============
+
+Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
+metal-only change. While the bit is set, the global target cache alone
+provides, and an LTC hit alone is returned as a miss (interface
+specification, section 3.6). The RTL, model and testbench changes are the
+patches ``eco/rtl21.patch`` and ``eco/bench21.patch`` on top of the 1.1
+patches, built into ``build/r21/src``. The testbench patch was written from
+the specification alone, apart from the RTL patch.
+
+The layout is the routed 2.0 database with 11 of its 280 spare cells wired
+by ``flow/spare_eco.tcl`` from the pin map ``flow/spare_map_21.tsv``, and
+the 30 touched nets routed again (``make r21-layout``). No cell is added,
+removed, resized or moved, and only the M1 to M7 and V1 to V6 masks differ
+from 2.0. The mapping and its timing are given in the design plan, section
+11. The independent review of that section found five faults, which were
+fixed in the plan and are listed in the design review, section 7.
+
+The sign-off configuration ``signoff/itp_21.toml`` includes the locked 2.0
+limits. It freezes the base layers, pins, outline and clock tree of the 2.0
+database and its supply layers above M7, and names the two spare flops as
+the exceptions of the frozen clock tree.
+
+The runs that signed release 2.1 off are listed below.
+
+.. table:: Runs of release 2.1
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R15   82ba2c1 ``make r21-signoff``,         ``SIGNOFF PASS itp-2.1``
+                 with ``--record``
+   R16   03c3dad ``make signoff`` of all five  ``SIGNOFF PASS`` for each release
+                 releases, clean checkout
+   R16   03c3dad release run of                ``SIGNOFF PASS itp-2.1: 31 passed``,
+                 ``signoff/itp_21.toml``       nothing open
+   ===== ======= ============================= ===================================
+
+R15 on 82ba2c1 gave setup +40.9 ps at SS and 1.000 ns and hold +5.1 ps at
+FF, with 30 nets rerouted and no cell changed. Five DRC draws on 2.1 passed
+in R16 (the default draw of R15 and seeds 2 to 5, ``make r21-drc-draws``),
+as given in sections 3 and 4 of that record. The eight hand-made mutants of
+the 2.1 logic all fail the 2.1 testbench (``make r21-mutants``, run on the
+R15 build, 8 of 8 caught, R15, section 5).
+
+``make handoff`` builds the 2.1 views in ``build/handoff-2.1``. The
+integration notes, section 14, give what differs from 2.0.
+
+.. figure:: images/itp_change_2.1.png
+   :alt: The 2.1 change over the 2.0 layout
+
+   The routed 2.0 layout, dimmed, with the nets and spare cells of the 2.1
+   change drawn over it in white (the die's pins show in white as well),
+   from the 2.1 layout of commit 47c67f4, written by ``make r21-picture``.
+
+3 Release 2.0
+=============
+
+Release 2.0 is the release 1.1 function in a new layout for a square slot of
+150.66 x 150.66 um (a 148.50 um core), with ``clk`` at 1.000 ns in func and
+mbist and with spare cells for later metal-only changes. Its configuration,
+``signoff/itp_20.toml``, includes the locked ``signoff/itp_20.limits.toml``.
+The 1.1 RTL is synthesized at the 1.000 ns constraints (28,044 cells in R14,
+``make r20-synth``) and laid out by the 1.0 flow with the files of the
+derivative listed below. ``make r20-layout`` builds it.
+
+.. table:: Layout files of release 2.0
+
+   ========================= ==============================================
+   File                      Content
+   ========================= ==============================================
+   ``flow/settings_20.tcl``  settings of the derivative
+   ``flow/macros_20.tcl``    macro fields
+   ``flow/spares.tcl``       35 spare-cell groups, fixed before global
+                             placement
+   ``flow/cts_20.tcl``       clock tree that sets the SRAM clock leads at
+                             FF and SS
+   ``flow/lead_trim.tcl``    Vt trim of those leads on the routed database
+   ========================= ==============================================
+
+The floorplan is given in the design plan, section 10. The independent
+review of that section found four faults, which were fixed in the plan and
+are listed in the design review, section 6. The 1.0, 1.1 and 1.2 layouts
+still rebuild byte for byte on commit ec53986, with the MD5 of their routed
+DEF equal to R11's.
+
+The runs that signed release 2.0 off are listed below. All three are
+recorded in R14.
+
+.. table:: Runs of release 2.0
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R14   ec53986 ``make r20-signoff``,         ``SIGNOFF PASS itp-2.0: 29 passed;
+                 with ``--record``             not applicable: frozen, antenna,
+                                               rebuilt, levels, record``
+   R14   39d8244 ``make r20-signoff`` on a     layout rebuilt byte for byte,
+                 clean clone                   ``SIGNOFF PASS itp-2.0: 30
+                                               passed``, ``record`` 20 of 20
+   R14   ec53986 ``signoff run                 passed, nothing open
+                 signoff/itp_20.toml
+                 --release``
+   ===== ======= ============================= ===================================
+
+R14 on ec53986 gave setup +40.4 ps at SS and 1.000 ns, hold +8.5 ps at FF
+and a static drop of 1.22% at 1.0 GHz, and the project's own checks passed.
+They include the two clock figures that 1.x missed. The port registers lie
+within 10.7 ps of the mean clock (25 ps planned), and the SRAM leads are
+36.8 to 43.9 ps at FF and at most 55.6 ps at SS (30 and 60 ps planned). Nine
+DRC draws (the default and seeds 2 to 9) passed and checked 159 of the die's
+256 windows. Of the 97 unchecked windows, 80 lie mostly over the macros
+(R14, section 4).
+
+``make handoff`` builds the 2.0 views in ``build/handoff-2.0`` and reads
+them back. The integration notes, section 13, give what differs from 1.x.
+
+.. figure:: images/itp_routed_2.0.png
+   :alt: Routed layout of release 2.0
+
+   The routed 2.0 layout of commit ec53986 without M8 and M9, written by
+   ``make r20-picture``.
+
+4 Release 1.2
+=============
+
+Release 1.2 is the 1.0 GHz grade of release 1.1. ``clk`` runs at 1.000 ns in
+func and mbist at the same corner, with every port budget in ns as the
+specification writes it, and shift and ``cfg_clk`` keep their periods. It is
+a timing ECO on the routed 1.1 database (``flow/eco_timing.tcl``, ``make
+r12-layout``) with constraints of its own (``constraints/itp12_*.sdc``), in
+which every one-period bound follows the new period.
+
+At 1.000 ns the 1.1 layout failed setup at 260 endpoints, worst -58.0 ps,
+and hold nowhere (R10, section 2). The ECO swapped 117 cells to a faster
+threshold voltage in place, then sized 153 cells and legalized them with
+every other cell locked, and added 30 buffers where sizing did not reach.
+No hold repair was needed. The clock tree, pins, outline, M8 and M9 and the
+place of every 1.1 cell but 79 resized ones are unchanged.
+
+The configuration ``signoff/itp_12.toml`` holds the same locked limits and
+a goal of ``period_ns`` at most 1.000. Its ``[frozen]`` table starts from
+the routed 1.1 database and holds the logic, ports, pins, pin order,
+outline, clock tree, placement but the 79 moved cells, and M8 and M9. The
+bounds on the size of the change set were derived from the 260 failing
+endpoints before the run.
+
+The runs that signed release 1.2 off are listed below.
+
+.. table:: Runs of release 1.2
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R10   5ee6b63 ``make signoff``, clean       1.0 and 1.1 rebuilt and signed off
+                 checkout                      again, then ``SIGNOFF PASS
+                                               itp-1.2: 30 passed; not
+                                               applicable: antenna, rebuilt,
+                                               levels, record``
+   R11   5ac1d02 ``make signoff``, clean       three verdicts of ``SIGNOFF
+                 checkout                      PASS``, each ``record`` check 20 of
+                                               20 against ``runs/signoff.csv``
+   R11   5ac1d02 ``signoff run                 ``SIGNOFF PASS itp-1.2: 31 passed;
+                 signoff/itp_12.toml           not applicable: antenna, rebuilt,
+                 --release``                   levels``, nothing open
+   ===== ======= ============================= ===================================
+
+In R10 on 5ee6b63 the change resized 263 cells (110 by Vt alone), added 30,
+removed none, moved 79 and rerouted 1,357 nets. Setup keeps +8.3 ps at SS
+and hold +9.8 ps at FF. On the R11 build the equivalence job proved the
+routed 1.0 netlist equal to the 1.0 RTL and the routed 1.1 and 1.2 netlists
+equal to the 1.1 RTL, and the three DRC draws of each layout were counted,
+with 112 of 276 windows checked.
+
+``make handoff`` builds the 1.2 views in ``build/handoff-1.2``, with
+Liberty at the 1.000 ns constraints, and their abstract keeps the pins and
+outline of 1.0. The integration notes, section 12, give what integration
+gets in 1.2.
+
+.. figure:: images/itp_routed_1.2.png
+   :alt: Routed layout of release 1.2
+
+   The routed 1.2 layout of commit 5ee6b63 without M8 and M9, written by
+   ``make r12-layout r12-picture``.
+
+5 Release 1.1
+=============
+
+Release 1.1 mends the checkpoint rule. A hit is returned as a miss from 30
+live entries, so no folding redirect changes the entry it names, and a fold
+that finds no free entry is dropped and counted (interface specification,
+section 4). Run R09 gives the rule, the patch and the figures.
+
+Release 1.1 is an ECO on the routed 1.0 database, not a new layout. The
+RTL, testbench and model changes are patches in ``eco/``, which make
+applies to a copy in ``build/eco/src``, so ``rtl/``, ``model/`` and ``tb/``
+still build release 1.0 byte for byte. The ECO resynthesizes the patched
+RTL, proves and copies the changed logic into the 1.0 netlist
+(``flow/eco_patch.py``), places and repairs only the new cells with every
+1.0 cell locked, and routes the changes (``flow/eco_apply.tcl``).
+
+The configuration ``signoff/itp_eco.toml`` holds the same locked limits and
+bounds on the size of the change. Its ``[frozen]`` table starts from the
+routed 1.0 database and holds the ports, pins, pin order, outline, clock
+tree, the placement of every 1.0 cell but the 168 that the patch removes,
+and M8 and M9. A fault plants the 1.0 rule in the patched RTL.
+
+The runs that signed release 1.1 off are listed below. Both are recorded
+in R09.
+
+.. table:: Runs of release 1.1
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R09   06b95b2 ``make signoff``, clean       1.0 rebuilt byte for byte and signed
+                 checkout                      off again, then ``SIGNOFF PASS
+                                               itp-1.1: 30 passed; not
+                                               applicable: antenna, rebuilt,
+                                               levels, record``
+   R09   06b95b2 ``signoff run                 ``SIGNOFF PASS itp-1.1: 31 passed;
+                 signoff/itp_eco.toml          not applicable: antenna, rebuilt,
+                 --release``                   levels``, ``record`` 20 of 20
+   ===== ======= ============================= ===================================
+
+In R09 on 06b95b2 the change added 569 cells, removed 168, moved and resized
+none and rerouted 1,309 nets. The mbist power run and the project's own
+checks passed on the 1.1 layout. ``make handoff`` builds the 1.1 views in
+``build/handoff-1.1``, whose abstract keeps the pins and outline of 1.0. The
+integration notes, section 11, give what integration gets in 1.1.
+
+6 Release 1.0
+=============
+
+Release 1.0 is the layout of commit f89d51d, handed off with the views that
+``make handoff`` builds. These are the GDS, netlist, DEF, LEF abstract,
+Liberty per mode and corner, SPEF, SDC, STIL scan description and BIST
+description, and their read-back in a top session. The release commit adds
+the release record R08 and the integration notes to commit d73e08f, on
+which the release run ran, and changes no input of the layout or the
+sign-off.
+
+The runs that signed release 1.0 off are listed below.
+
+.. table:: Runs of release 1.0
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R07   f89d51d ``make signoff``, clean       ``SIGNOFF PASS itp: 28 passed``,
+                 checkout                      ``record`` not compared, since the
+                                               run wrote ``runs/signoff.csv``
+   R08   d73e08f ``signoff run                 ``SIGNOFF PASS itp: 29 passed; not
+                 signoff/itp.toml --release``  applicable: frozen, antenna,
+                                               rebuilt, levels, faults``, nothing
+                                               open
+   ===== ======= ============================= ===================================
+
+The mbist power run and the project's own checks on the routed layout pass.
+The list of open items was empty. It was then ``signoff/pending``, and
+since release 1.2 it is ``tb/pending``, still empty. The integration notes
+give what the top level needs.
+
+.. figure:: images/itp_routed.png
+   :alt: Routed layout of release 1.0
+
+   The routed layout of release 1.0 (commit f89d51d) without M8 and M9,
+   written by ``make route-picture readme-picture``. Release 1.1 keeps the
+   placement of every cell of it that the ECO does not remove, and release
+   1.2 that of every 1.1 cell but 79 that it resized.
+
+7 Records of the Figures
+========================
+
+7.1 Runs of each release
+------------------------
+
+The figures of release 1.0 are from run R07, ``make signoff`` on a clean
+checkout of commit f89d51d with an empty build folder, and the release run
+R08 gave the same figures. The figures of release 1.1 are from run R09,
+``make signoff`` on a clean checkout of commit 06b95b2, which rebuilt the
+1.0 layout (its DEF and netlist byte for byte those of R07) and then the
+ECO. The figures of release 1.2 are from run R10, ``make signoff`` on a
+clean checkout of commit 5ee6b63, which rebuilt 1.0 and 1.1 (their DEF and
+netlists byte for byte those of R09) and then the 1.2 ECO. R11 repeated it
+on 5ac1d02 with the same figures and ran the 1.2 release bars.
+
+The commits after 5ee6b63, up to 84f0fa4, change no synthesis or layout
+input. They hold documents, run records, ``runs/signoff.csv``, the 1.2
+picture and its make rule (``make r12-picture``), the DRC window count
+(``flow/drc_windows.py``) and the equivalence jobs on the routed netlists,
+which ``make signoff`` now runs (commits ace7953 to 84f0fa4). Those jobs
+ran on the R11 build, and the whole ``make signoff`` of those commits was
+not run.
+
+RTL freeze is declared at commit 04306ff (queue depth 18). The outline
+fixed with it is a 227.88 x 115.02 um die (26,211 um2) and a 225.72 x
+112.86 um core (25,475 um2), which the limits hold as a goal and which both
+ECOs keep.
+
+The figures of release 2.0 are from run R14, ``make r20-signoff`` with
+``--record`` on a 2.0 layout built from commit ec53986, and its repeat on a
+clean clone of 39d8244 gave the same figures. The figures of release 2.1
+are from run R15, ``make r21-signoff`` with ``--record`` on commit 82ba2c1.
+
+7.2 All five releases on one checkout
+-------------------------------------
+
+Run R16 signed off all five releases on one clean checkout of commit
+03c3dad. ``make signoff`` ran 1.0, 1.1 and 1.2 one after another beside 2.0
+and then 2.1, rebuilt every layout and ended with ``SIGNOFF PASS`` for itp,
+itp-1.1, itp-1.2, itp-2.0 and itp-2.1. Each ``record`` check compared 20 of
+20 figures, and the project's checks, their failure cases and the
+equivalence jobs passed. Every routed DEF had the MD5 of its earlier record
+(R11 for 1.x, R14 for 2.0, R15 for 2.1), so the figures of R07, R09, R10,
+R14 and R15 stand for the layouts of 03c3dad. The run took 2 h 17 min.
+
+The release bars of 2.1 then passed on the same build with nothing open
+(``SIGNOFF PASS itp-2.1: 31 passed``), and five DRC draws on 2.1 passed
+(R16, sections 3 and 4). ``signoff lock`` passes. The commits after 03c3dad
+up to 1434931 change no synthesis or layout input. They hold records,
+documents and the hand-made mutant check of the 2.1 logic (``make
+r21-mutants``, run on the R15 build, 8 of 8 caught). The release 2.2
+commits that follow add the 2.2 sources and scripts, and the layout's
+lead-trim step takes its script from a variable whose default is
+``flow/lead_trim.tcl``.
+
+7.3 Testbench and critical paths
+--------------------------------
+
+The mutant draw and the coverage of the testbench in each sign-off run are
+below. The eight hand-made mutants of the 2.1 logic are counted apart
+(section 2).
+
+.. table:: Mutants caught and coverage
+
+   ======= ====== ================ ================ ====== ========
+   Release Run    General mutants  Control mutants  Lines  Branches
+   ======= ====== ================ ================ ====== ========
+   1.0     R07    30 of 30         18 of 20         100%   99.6%
+   1.1     R09    29 of 30         19 of 20         100%   99.6%
+   1.2     R10    29 of 30         19 of 20         100%   99.6%
+   2.0     R14    29 of 30         19 of 20         100%   99.6%
+   2.1     R15    29 of 30         19 of 20         100%   99.6%
+   ======= ====== ================ ================ ====== ========
+
+The worst paths of the three known risks and of the retire inputs keep the
+slack below at SS, from ``make critical-paths`` on each sign-off run. The
+clock of 1.2, 2.0 and 2.1 is 1.000 ns.
+
+.. table:: Slack of the named paths at SS (ps)
+
+   ======= ====== =================== ============ ================== =============
+   Release Run    Serial local lookup Select stage Checkpoint restore Retire inputs
+   ======= ====== =================== ============ ================== =============
+   1.0     R07    +91.7               +115.6       +253.1             n/a
+   1.1     R09    +88.5               +89.5        +156.3             n/a
+   1.2     R10    +22.1               +18.6        +46.2              +8.3
+   2.0     R14    +89.6               +216.1       +153.3             +40.4
+   2.1     R15    +89.6               +125.2       +153.3             +40.9
+   ======= ====== =================== ============ ================== =============
