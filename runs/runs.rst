@@ -33,6 +33,7 @@ area is the standard-cell area.
    R14   ec53986  release          +40.4     0      +8.5      0        0     6,018
    R15   82ba2c1  ECO, sign-off    +40.9     0      +5.1      n/a      0     6,018
    R16   03c3dad  release, all 5   +40.9     0      +5.1      n/a      0     6,018
+   R17   fbbe31f  GDS, sign-off    +18.0     0      +8.5      1 tr.    0     5,963
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -49,7 +50,9 @@ where no sign-off ran. R15 is release 2.1, the spare-cell change of the 2.0
 layout, whose incremental global route gives no overflow figure. R16 is
 ``make signoff`` of all five releases on one clean checkout, with the 2.1
 release run; its row gives the 2.1 figures, and the other four releases
-matched their records.
+matched their records. R17 is release 2.2, a new layout of the gated RTL in
+the 2.0 slot; "1 tr." is the one track of overflow on one gcell edge that
+its global route ended with, as 2.0's did.
 
 Records:
 
@@ -69,9 +72,11 @@ Records:
 - `r14_signoff20.rst`: release 2.0 sign-off, views, DRC draws and release run
 - `r15_spare_eco.rst`: release 2.1, the global-only change on spare cells and its sign-off
 - `r16_signoff_all.rst`: sign-off of all five releases on one clean checkout, the 2.1 release run, DRC draws and views of 2.1
+- `r17_power_recovery.rst`: release 2.2, the macro clock gates, their layout and sign-off against the power goal
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and
-of release 2.0 in R14 (rows ``itp-2.0``) and of release 2.1 in R15 (rows
-``itp-2.1``), written by ``signoff run --record``. R09 and R10 rewrote the older rows
+of release 2.0 in R14 (rows ``itp-2.0``), of release 2.1 in R15 (rows
+``itp-2.1``) and of release 2.2 in R17 (rows ``itp-2.2``), written by
+``signoff run --record``. R09 and R10 rewrote the older rows
 with the same values.
