@@ -1146,7 +1146,8 @@ The RTL cell is ``ICGx1_ASAP7_75t_R``, which cannot drive the macro's
 25 fF clock pin (about 200 ps from CLK to GCLK at SS). The layout swaps it
 for ``ICGx5_ASAP7_75t_SL``, which among the kit's gates adds the least to
 the enable's path at SS, as the table shows for a load of 28 fF and slews
-of 25 ps.
+of 25 ps. The tree stage may then choose a faster DC gate or an LVT one for
+the lead (section 12.6).
 
 .. table:: Clock gates at SS for a 28 fF load
 
@@ -1193,6 +1194,12 @@ is needed. A path that misses in the new layout is mended by repair at the
 gate's enable like any other, and a wider enable is taken only where this
 plan shows the path and the power that it gives away.
 
+The shift stage's hold buffers can lengthen a path that func bounds, such
+as a scan input into a ``cfg_clk`` chain head, which the new stitching may
+give. A last stage therefore swaps the threshold voltage of the cells on
+failing func paths only, keeping every footprint and wire and taking no
+buffer out.
+
 Hold is easier than before. The gate's clock pin is about 26 ps ahead of
 the macro's at FF, and its enable hold is negative (about -11 ps at FF)
 against the macro's 50 ps, so the enable gains about 87 ps of hold against
@@ -1219,12 +1226,21 @@ branch from tree net to macro pin then grows by 6 to 16 ps at FF and by 1 to
 lead at FF the lead at SS therefore comes out 6 to 11 ps higher than in 2.0,
 and the macro buffer's size, now on a light load, spans only 13 ps of delay
 at FF against 31 ps. The gate is the cell that drives the 25 fF pin, so it
-becomes the coarse knob. Its threshold voltage is chosen with the buffers'
-(``ICGx5_ASAP7_75t_SL`` or ``ICGx5_ASAP7_75t_L``), the slower one only
-where the enable keeps 60 ps of setup slack in the tree stage's own timing.
-The LVT gate adds about 4 ps at FF and 10 ps at SS, and 9 ps of enable
-setup, which the GTC, LHT and chooser enables can spare and the LTC
-enables cannot.
+becomes the coarse knob. Its cell is chosen with the buffers' from
+``ICGx4`` and ``ICGx5`` and the DC gates ``ICGx5p33DC``, ``ICGx6p67DC`` and
+``ICGx8DC``, in SLVT or LVT, a slower or DC one only where the enable keeps
+60 ps of setup slack in the tree stage's own timing. The DC gates drive the
+pin 3 to 9 ps faster at FF and 3 to 16 ps at SS than ``ICGx5_ASAP7_75t_SL``,
+for about 20 ps more of enable setup, which every enable of the first trial
+but that of the LTC bank 1 could spare.
+
+Most macro buffers hang on the root's net, whose wire to the macro field
+takes about 28 ps at both corners, so a branch made mostly of that wire has
+a low SS to FF ratio. A delay buffer therefore goes halfway along that wire
+as soon as the SS lead is over the window, not 10 ps over it as in 2.0, and
+stronger delay buffers (BUFx4 and BUFx6f in SLVT) are tried with the BUFx2,
+since where a delay buffer mostly takes the place of wire it should add
+little cell delay of its own. Run record R17 gives the trials.
 
 The lead is still measured at the macro's clock pin, behind the gate,
 against the mean clock of the registers that drive the macro's other
