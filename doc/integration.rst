@@ -441,9 +441,12 @@ supply; only its timing views, netlist, GDS and test patterns are new.
 Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
 the macro's own chip enable (plan, section 12), laid out again in the 2.0
 slot by the 2.0 flow. The ports, their function and budgets, the outline,
-pins, supply pins and abstract, the port-register and SRAM-lead figures of
-section 13 and the constraints of 2.0 stand. What differs from 2.1 is
-below, with the figures of run record R17.
+supply pins, pin edges, layers and spans, the port-register and SRAM-lead
+figures of section 13 and the constraints of 2.0 stand. The pin positions
+do not: the pin stage placed the 2.2 pins afresh from the 2.2 netlist, and
+491 of the 544 pins lie elsewhere along their edge than in 2.0 and 2.1
+(run record R18). What differs from 2.1 is below, with the figures of run
+record R17.
 
 .. table:: Release 2.2 against 2.1
 
@@ -451,8 +454,9 @@ below, with the figures of run record R17.
    Item                         2.2
    ============================ ====================================================
    Function                     that of 2.1, at the ports in every mode
-   Layout                       new, in the 2.0 slot (die, core, macro fields, pins,
-                                grid, M7 reservation and spare-cell groups of 2.0)
+   Layout                       new, in the 2.0 slot (die, core, macro fields, pin
+                                spans, grid, M7 reservation and spare-cell groups)
+   Pin positions                491 of 544 moved along their edges
    Power, functional workload   83.06 mW at SS and 1.000 ns (2.1: 111.69 mW)
    Power, BIST workload         88.74 mW (2.1: 109.93 mW)
    Static drop                  0.81% in func and mbist (2.1: 1.22%)
@@ -498,7 +502,19 @@ description of the hand-off.
 ``make handoff`` builds the 2.2 views in ``build/handoff-2.2``: GDS, netlist,
 DEF, the LEF abstract (compared pin by pin with that of 2.0), Liberty per
 mode and corner from the 2.2 constraints at 1.000 ns, SPEF, SDC, the scan and
-BIST descriptions and the spare-cell list. A top level built for 2.1 takes
-2.2 with no change of floorplan or supply. Its timing views, netlist, GDS,
-test patterns and power figures are new, and its IR case can use the lower
-macro currents.
+BIST descriptions and the spare-cell list. Compared pin for pin with that
+of 2.0, the abstract keeps the outline and the 544 pins with their layers
+and edges, but 491 pins have moved, so a top level built for 2.1 keeps its
+floorplan and supply but must route to the new pin positions. Its timing
+views, netlist, GDS, test patterns and power figures are new, and its IR
+case can use the lower macro currents.
+
+The stitching made the ``cfg_clk`` flop ``u_cfg_port.u_ack_sync.stable_q``
+the head of chain 4. In func and mbist its scan input from ``scan_in[4]``
+is bounded as a crossing into ``cfg_clk`` (one clk period, without the
+capture latency), which sign-off meets with 18.0 ps. In the Liberty views
+of those modes the arc at ``scan_in[4]`` reads -105.1 ps at SS in the
+read-back top session, where the input is timed against clk with the
+port budget. The path is unused outside shift, and in the shift views it
+meets with the rest. A top level should not take that arc in func or
+mbist as a path to close.

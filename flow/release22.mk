@@ -105,18 +105,20 @@ r22-drc-draws:
 # ------------------------------------------------------------------------------
 
 # Views of release 2.2 beside those of 2.0 and 2.1, with Liberty at the 2.2
-# constraints and the spare cell list. The abstract must keep the pins and
-# outline of 2.0.
+# constraints and the spare cell list, and the abstract compared pin for pin
+# with that of 2.0. The 2.2 pins keep the edges, layers and spans of 2.0,
+# but the pin stage places them afresh from the 2.2 netlist, so the
+# comparison fails on their positions (run record R18).
 .PHONY: r22-handoff
 
 r22-handoff: r22-layout r20-handoff
 	$(R22_SUBMAKE) handoff HANDOFF_DIR=$(R22_HANDOFF_DIR) HANDOFF_WORK=$(R22_DIR)/h \
 	    HANDOFF_SDC_PREFIX=constraints/itp12_ SIM_PERIOD=$(R20_PERIOD) \
 	    SIM_DIR=$(R22_DIR)/tb SIM_FILES="$(R22_SIM_FILES)" CASES_DIR=$(R22_DIR)/checks/tests
-	$(PYTHON3) checks/abstract_compare.py --reference $(R20_HANDOFF_DIR)/itp.lef --candidate $(R22_HANDOFF_DIR)/itp.lef
 	$(PYTHON3) checks/spare_cells.py --reference $(R22_PNR_DIR)/6_spares.def --def $(R22_PNR_DIR)/final.def \
 	    --settings flow/settings.tcl --variant flow/settings_20.tcl --chains $(R22_PNR_DIR)/scan_chains.tsv \
 	    --list $(R22_HANDOFF_DIR)/itp_spare_cells.txt
+	$(PYTHON3) checks/abstract_compare.py --reference $(R20_HANDOFF_DIR)/itp.lef --candidate $(R22_HANDOFF_DIR)/itp.lef
 
 # ------------------------------------------------------------------------------
 # Continuous integration

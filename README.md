@@ -66,9 +66,17 @@ release histories with their pictures, are in
 - Release 2.2: `make signoff` of all six releases on one clean checkout, the
   2.2 release run, the DRC draws of seeds 2 to 5 on 2.2, the 2.2 views and
   CI with the 2.2 jobs have not run yet.
-- Release 2.2: func setup keeps 18.0 ps at SS, on `scan_in[4]` into the
-  `cfg_clk` head of chain 4, a path unused outside shift that the shift
-  stage's hold buffers lengthened and a Vt stage mended (R17, section 3).
+- Release 2.2: the pin stage placed the pins afresh from the 2.2 netlist, so
+  491 of the 544 pins lie elsewhere along their edges than in 2.0 and 2.1
+  (same edges, layers and spans), and the abstract comparison with 2.0 fails
+  (R18). A top level must route to the new positions. The next step is to
+  place the 2.2 pins at the 2.0 positions and lay 2.2 out again.
+- Release 2.2: the stitching made the `cfg_clk` flop
+  `u_cfg_port.u_ack_sync.stable_q` the head of chain 4. Func setup keeps
+  18.0 ps at SS on its scan input from `scan_in[4]`, a path unused outside
+  shift that the shift stage's hold buffers lengthened and a Vt stage mended
+  (R17, section 3), and in the func and mbist Liberty views that arc reads
+  -105.1 ps at SS in the read-back top session (R18).
 - Release 2.2: the SRAM lead trim's guards were tried on this second layout.
   The router read the leads 0.7 ps shorter to 1.4 ps longer than sign-off at
   FF, inside the 2.5 ps guard, and 1.4 ps shorter to 2.2 ps longer at SS, so
