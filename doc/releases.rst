@@ -37,6 +37,10 @@ plants an always-enabled gate that the project's gating bench must catch.
    ===== ======= ============================= ===================================
    R17   fbbe31f ``make r22-signoff``,         every check but ``faults`` passed;
                  with ``--record``             ``faults`` passed alone on 32919b7
+   R18   097805e ``make signoff`` of all six   ``SIGNOFF PASS`` for each release
+                 releases, clean checkout
+   R18   097805e release run of                ``SIGNOFF PASS itp-2.2: 30 passed``,
+                 ``signoff/itp_22.toml``       nothing open
    ===== ======= ============================= ===================================
 
 R17 gave ``power_mw`` 83.06 mW on the functional workload at SS and
@@ -44,7 +48,11 @@ R17 gave ``power_mw`` 83.06 mW on the functional workload at SS and
 static drop of 0.81%, and SRAM leads of 30.7 to 37.6 ps at FF and at most
 57.9 ps at SS behind the gates. The gating bench counts 101,734 accessed
 cycles and as many macro clock pulses in the workload run, 33.55% of the
-cycles (run record R17, section 1).
+cycles (run record R17, section 1). Five DRC draws on 2.2 passed in R18
+and checked 138 of the 256 windows. The 2.2 views keep the outline, pin
+edges, layers and spans of 2.0, but 491 of the 544 pins moved along their
+edges, so the abstract comparison with 2.0 fails (run record R18,
+section 5).
 
 2 Release 2.1
 =============

@@ -34,6 +34,7 @@ area is the standard-cell area.
    R15   82ba2c1  ECO, sign-off    +40.9     0      +5.1      n/a      0     6,018
    R16   03c3dad  release, all 5   +40.9     0      +5.1      n/a      0     6,018
    R17   fbbe31f  GDS, sign-off    +18.0     0      +8.5      1 tr.    0     5,963
+   R18   097805e  release, all 6   +18.0     0      +8.5      1 tr.    0     5,963
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -52,7 +53,9 @@ layout, whose incremental global route gives no overflow figure. R16 is
 release run; its row gives the 2.1 figures, and the other four releases
 matched their records. R17 is release 2.2, a new layout of the gated RTL in
 the 2.0 slot; "1 tr." is the one track of overflow on one gcell edge that
-its global route ended with, as 2.0's did.
+its global route ended with, as 2.0's did. R18 is ``make signoff`` of all
+six releases on one clean checkout, with the 2.2 release run; its row gives
+the 2.2 figures, and the other five releases matched their records.
 
 Records:
 
@@ -73,6 +76,7 @@ Records:
 - `r15_spare_eco.rst`: release 2.1, the global-only change on spare cells and its sign-off
 - `r16_signoff_all.rst`: sign-off of all five releases on one clean checkout, the 2.1 release run, DRC draws and views of 2.1
 - `r17_power_recovery.rst`: release 2.2, the macro clock gates, their layout and sign-off against the power goal
+- `r18_signoff_six.rst`: sign-off of all six releases on one clean checkout, the 2.2 release run, DRC draws, views and CI of 2.2
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and

@@ -29,8 +29,10 @@ functional workload at SS from `runs/signoff.csv`, and only 2.2 has a goal
 for it. R17 ran `make r22-signoff` with `--record` on fbbe31f: every check
 passed but `faults`, whose copy of the project lacked the routed netlist,
 and `faults` passed alone once the configuration named it (32919b7). The
-2.2 column is R17's. The whole sign-off of all six releases on one clean
-checkout (R18) is running and is not yet recorded here.
+2.2 column is R17's. R18 signed off all six releases on one clean checkout
+of 097805e (`SIGNOFF PASS` for each, record 20 of 20, every routed DEF with
+the MD5 of its record, 2 h 43 min), and the 2.2 release run passed with
+nothing open.
 
 | Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | 2.1 (R15, 82ba2c1) | 2.2 (R17, fbbe31f) | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -63,9 +65,14 @@ release histories with their pictures, are in
 
 ## Open items
 
-- Release 2.2: `make signoff` of all six releases on one clean checkout, the
-  2.2 release run, the DRC draws of seeds 2 to 5 on 2.2, the 2.2 views and
-  CI with the 2.2 jobs have not run yet.
+- Release 2.2: five DRC draws checked 138 of the die's 256 windows and left
+  118 (R18, section 4).
+- Release 2.2: CI runs the 2.2 flow through placement, the gating bench on
+  the RTL and the synthesized netlist, and the lock, design and testbench
+  checks (18 min 58 s in all, R18); the gating bench on the routed netlist,
+  the routed checks and the mutants of the gates run outside it.
+- Release 2.2: no further power recovery in the cells (clock tree, sizing,
+  Vt) was tried; the goal is met by 11.9 mW with the gates alone.
 - Release 2.2: the pin stage placed the pins afresh from the 2.2 netlist, so
   491 of the 544 pins lie elsewhere along their edges than in 2.0 and 2.1
   (same edges, layers and spans), and the abstract comparison with 2.0 fails
@@ -166,8 +173,10 @@ Closed are the 1.0 checkpoint fold, mended in 1.1 and every later release, and
 the 1.000 ns clock that the 1.1 layout failed at 260 endpoints, met by 1.2
 (R10). 2.0 and 2.1 meet the clock figures that 1.x missed (port registers
 within 10.7 ps, SRAM leads of 36.8 to 43.9 ps at FF and at most 55.6 ps at
-SS). The release runs of 1.0, 1.2, 2.0 and 2.1 ended with nothing open (R08,
-R11, R14, R16), and `tb/pending` is empty.
+SS), and 2.2 meets them behind its gates. 2.2 meets the power goal of
+95.0 mW with 83.06 mW (R17). The release runs of 1.0, 1.2, 2.0, 2.1 and 2.2
+ended with nothing open (R08, R11, R14, R16, R18), and `tb/pending` is
+empty.
 
 ## Building and testing
 
