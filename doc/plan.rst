@@ -1317,3 +1317,149 @@ clock pulses against the cycles in which the macro was enabled, on the RTL
 and on the final netlist, in the workload and BIST runs, and fails on a
 planted always-enabled gate and on a planted stopped gate. Hand-made
 mutants of the gate logic are run against the testbench and that bench.
+
+13 Release 2.3 on the 2.0 Pins
+==============================
+
+Release 2.3 is the 2.2 RTL, unchanged, laid out again so that it drops
+into the 2.0 slot: every signal pin keeps the name, edge, layer, shape and
+position that it has in the routed 2.0 layout, which 2.1 kept too. The die,
+core, macro fields, power grid, M7 reservation, spare-cell groups, macro
+gates and lead trim are those of 2.2. 2.2 and 2.3 share their synthesis.
+
+13.1 Pins
+---------
+
+The pin positions of a slot are a contract with the top level, so a
+derivative that keeps the slot takes them from the slot's release. The 2.2
+pin stage placed its pins afresh from the 2.2 netlist inside the 2.0 edge
+spans, and 491 of the 544 pins moved. For 2.3 a generator reads the routed
+2.0 DEF and the 2.2 netlist and writes a pin file with one line per signal
+pin: name, direction, layer and rectangle in database units. The file is
+committed with its generator. The generator fails on a port that the DEF
+lacks, on a DEF pin that the netlist lacks, on a pin with more than one
+shape and on a pin whose centre line is off its layer's track grid.
+
+The table below gives the pins of the file.
+
+.. table:: Signal pins of the 2.0 slot
+
+   ====== ===== ===== ====================================================
+   Edge   Layer Pins  Interfaces
+   ====== ===== ===== ====================================================
+   North  M5    191   clock, reset and lookup
+   South  M5    235   retire and redirect
+   West   M4    116   control port, scan, test mode and BIST
+   ====== ===== ===== ====================================================
+
+The pin stage of 2.3 creates
+each pin's rectangle from the file, before any cell is placed, and stops on
+a port without a line, a line without a port, or a port that already has a
+pin. The supply pins come from the power grid, as before. Placement, timing
+repair and the clock tree then work to these pins. A path that misses
+against them is mended in placement, sizing or buffering, and a pin is
+never moved.
+
+13.2 Placement near the pins
+----------------------------
+
+The 2.0 pin order follows the 2.0 netlist, whose port registers are those
+of 2.2: the 2.2 patch adds only the 16 macro gates inside the collars. The
+registers that the placer pulls toward each pin are therefore the same, and
+the 2.0 positions are expected to serve 2.2 as they served 2.0 and 2.1. In
+2.0 the port registers sat within 10.7 ps of the mean clock arrival at
+every corner, and in 2.2 within 8.7 ps. The placement settings of 2.2 are
+kept. The window stays 25 ps at every corner, measured by the clock figures
+check on the sign-off inputs.
+
+13.3 Scan chain order
+---------------------
+
+No chain may start or end on a ``cfg_clk`` flop. In 2.2 the stitching put
+the ``cfg_clk`` flop ``u_cfg_port.u_ack_sync.stable_q`` at the head of
+chain 4. In func and mbist its scan input is a crossing from clk into
+``cfg_clk``, bounded by one clk period without clock latency, so
+``scan_in[4]`` had the 390 ps that its 610 ps input delay leaves and no
+credit for the capture clock. The shift stage's hold buffers took most of
+that, a Vt stage had to mend it to 18.0 ps, and the timing view turned the
+bound into an arc against clk that failed in the read-back session.
+
+The rule is met in the chain order rather than in the constraints. The
+constraints of 2.0 to 2.2 are shared by 2.3 unchanged, so the block is
+timed as before, and each scan pin meets a clk flop and becomes an ordinary
+clk port with the clock latency of its flop, as on the other 15 chains.
+The stitch stage finds the 54 ``cfg_clk`` flops from the ``cfg_clk`` port
+forward through buffers, inverters and the test clock mux. In each chain's
+band it moves the first clk flop of the order to the head and the last
+one to the tail, past any ``cfg_clk`` flops, so every chain keeps its flops
+and the 16 chains stay within 5%. ``cfg_clk`` flops inside a chain remain
+hops bounded as in 2.0.
+
+In shift every flop is on clk through the test clock mux, so the order
+changes only which flop meets each scan pin. The scan inputs are held at 0
+ps minimum input delay, so each chain head needs hold buffers for its clock
+latency at FF, as the other chains do. The 2.2 stage that mended func setup
+after those buffers is dropped, and 2.3 finishes from the lead trim, as 2.0
+does. The scan and BIST descriptions are rebuilt from the new chain list,
+and the scan shift simulation runs on the routed netlist.
+
+13.4 Timing views
+-----------------
+
+The Liberty views are written per mode and corner, each in a session with
+only that corner loaded and from an SDC without ``set_driving_cell``, as
+for 2.2. The read-back top session times each view with no outside delay
+at the 1.000 ns clock of the 2.x releases (2.2's read-back used 1.111 ns),
+and a view with any setup or hold arc under 0 ps fails it. A top session
+written for 2.1 must take the 2.3 views unchanged, so the 2.3 abstract is
+compared pin for pin with that of 2.0, and each 2.3 Liberty view is also
+read back with the 2.1 abstract.
+
+13.5 Lead trim guards
+---------------------
+
+The trim aims inside the lead window by a guard at each corner, since the
+router's extraction and sign-off's read the leads a little apart. The table
+below gives the spread on the two layouts measured so far: the router's
+lead after the trim against the lead that the clock figures check reads on
+the sign-off inputs, over the 16 macros.
+
+.. table:: Router against sign-off leads on two layouts
+
+   ======= ======================================= =======================================
+   Layout  FF: router minus sign-off (ps)          SS: sign-off minus router (ps)
+   ======= ======================================= =======================================
+   2.0     -1.3 to +1.4                            -2.7 to +2.7
+   2.2     -0.7 to +1.4                            -2.2 to +1.4
+   ======= ======================================= =======================================
+
+At FF a lead that sign-off reads shorter than the router moves toward the
+30 ps bound, and at SS one that sign-off reads longer moves toward the
+60 ps bound. Each guard is the worst such spread plus 0.5 ps, rounded up
+to the next half picosecond: 2.0 ps at FF (from 1.4 ps) and 3.5 ps at SS
+(from 2.7 ps). The trim therefore aims at 32.0 ps or more at FF and 56.5
+ps or less at SS in the router's timing. The 2.3 spread is measured the
+same way, and the guards of any later layout come from all three.
+
+13.6 Checks
+-----------
+
+Every check of 2.2 runs on 2.3. The table below gives the checks that 2.3
+adds and the bad input on which each is seen to fail.
+
+.. table:: Checks of release 2.3 and their failure cases
+
+   ================================ ===================================== =====================================
+   Check                            Passes when                           Failure case
+   ================================ ===================================== =====================================
+   Pin file generator               every port has one on-track pin       a pin removed, added or moved off
+                                                                          its track in a copy of the DEF
+   Pins of the layout               the placed and routed DEF equal the   one pin moved by one track
+                                    pin file                              in a copy of the placed DEF
+   Frozen pins (sign-off)           ports, pins, pin order and outline    none of the project's
+                                    equal the routed 2.0 DEF
+   Abstract comparison              the 2.3 abstract equals 2.0's         the 2.2 abstract
+   Chain ends                       no head or tail is a ``cfg_clk`` flop the 2.2 chain list, and a
+                                                                          ``cfg_clk`` flop planted at a head
+   View read-back                   every arc met at every corner         the 2.2 func view at SS
+   ================================ ===================================== =====================================
