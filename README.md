@@ -98,85 +98,18 @@ release histories with their pictures, are in
   window, because the router's extraction read the GTC leads up to 2.1 ps
   longer than sign-off (R13). 2.1 did not test these guards, since its leads
   equal 2.0's to 0.1 ps (R15, section 5); 2.2 did (above).
-- Release 2.1: masking the LTC hit costs the select stage about 92 ps at SS.
-  The worst LTC-hit path (`u_ltc.lookup_forward_q2` to `lu_rsp_target[4]`)
-  keeps 73.5 ps (63.2 ps in the router's timing) and the named select-stage
-  path 125.2 ps (2.0: 216.1 ps), above the worst slack of 40.9 ps (R15,
-  section 6). The spare BUFx2 of group 16 is the next step if needed.
-- Release 2.1: hold in shift at FF keeps 5.1 ps (2.0: 8.5 ps) at the new write
-  data flop's input from `cfg_wdata[3]`. Group 2's spare BUFx2 is unused.
-- Release 2.1: the equivalence job pairs a register without reset only by
-  name, so it proves a copy of the routed netlist with the two spare flops
-  named after their RTL registers (tools/README.rst, section 13). The sign-off
-  `equiv` check needs no such names. CI does not run the spare map.
-- Release 2.1: the four-state reset check of the netlist reports `scan_out`
-  unknown after reset and does not judge it. Each bit comes from a chain's
-  last data flop, and the interface specification gives it no meaning outside
-  test mode (section 11).
-- Release 2.1: only the random runs cover a CONTROL write outstanding when
-  `rst_n` is asserted, and global only with hash select or with parity errors
-  and displaced reads. ID is that of 2.0, and software tells 2.1 by writing
-  bit 3 of CONTROL and reading it back.
-- Release 2.0: nine DRC draws checked 159 of the die's 256 windows. Of the 97
-  unchecked, 80 lie mostly over the macros and 17 hold 1,392 cells, 51 of them
-  spare cells (R14, section 4).
-- Release 2.1: five draws checked 138 of the 256 windows. All 18 rewired cells
-  lie in checked windows and all 30 rerouted nets touch one, though parts of
-  the long ones lie outside (R16, section 4).
 - Release 2.0: the spare cells are 0.85% of the placed cells (280 in 35
   groups), a little under the 1% asked for. 2.1 used 11 in three groups, and
   269 remain.
-- Releases 1.0 to 1.2: the 2.0 clock figures check on the R11 sign-off inputs
-  of 1.2 found the SRAM clock leads of 10 macros over 60 ps at SS (up to
-  68.5 ps), besides the four short FF leads below. No 1.x record had measured
-  that bound (R13, section 4).
-- Releases 1.0 to 1.2: the port registers sit up to 30.1 ps (1.0) and 30.4 ps
-  (1.1, 1.2) from the mean clock arrival, within the sign-off limit but over
-  the plan's 25 ps. Four SRAM clock pins (LHT and LTC banks 1 and 3) lead
-  their launching registers by 26.4 to 29.0 ps (1.0) and 26.3 to 29.0 ps (1.1)
-  at FF, under the plan's 30 ps. S2 met both, and sign-off meets hold and the
-  port budgets. Both ECOs keep the 1.0 clock tree. R07 gives the cause and the
-  next step.
-- Size: the first estimate was about 50,000 cells. At the largest accepted
-  queue depth the design has 28,000 cells at synthesis and about 33,000 after
-  layout, so R01 corrected the planned size rather than padding it. The limits
-  allow 56,000 cells, twice the corrected size.
-- Releases 1.0 to 1.2: each sign-off run samples 56 of the die's 276 DRC
-  windows. Two more draws of 56 (`--seed 2`, `--seed 3`) passed on each layout
-  (R08 and R11 for 1.0, R10 and R11 for 1.1 and 1.2). The three draws check
-  112 windows and leave 164, most in the west and east macro fields, and 20 of
-  the 293 cells that the 1.2 ECO changed lie in unchecked ones (R11,
-  section 4). The macros are black boxes.
-- All releases: the sign-off `rtl` check leaves 53 (1.0) and 71 (1.1, 1.2) of
-  29,068 compare points to random cycles. The equivalence job proves the
-  routed netlists equal to the RTL in full, with scan enable and test mode at
-  0 (R11, section 3).
-- Control mutants unseen at the ports: two in 1.0 (the starvation counter's
-  reset value, and the control port's address register loading while the
-  master holds the address) and one in 1.1 and 1.2 (a bit of the reset value
-  of `u_ltc.head_wait_q`).
-- Release 1.0 only: a folding redirect to the open entry with 31 entries live
-  leaves it open, so an older branch that holds it restores the folded history
-  (interface specification, section 4.6).
-- Releases 1.1 and 1.2: one general mutant survives, the constant 2 of the
-  full flag's redirect outcome. That outcome reaches only responses that the
-  same redirect removes, so the mutant shows only while `lu_rsp_valid` is low
-  (R09, section 7).
-- Release 1.2: setup keeps +8.3 ps at SS at 1.000 ns on a retire input (R10,
-  section 5). Its IR drop at 1.0 GHz is a scaled bound, not a run, as the
-  specification gives the macro powers at 900 MHz only.
-- The router's own netlist update, tried on the 1.1 change (R10, section 6),
-  proved equal and kept the clock tree, but turned the scan flops into plain
-  flops and moved 9,062 cells, so the 1.1 patch stays the project's script.
 
-Closed are the 1.0 checkpoint fold, mended in 1.1 and every later release, and
-the 1.000 ns clock that the 1.1 layout failed at 260 endpoints, met by 1.2
-(R10). 2.0 and 2.1 meet the clock figures that 1.x missed (port registers
-within 10.7 ps, SRAM leads of 36.8 to 43.9 ps at FF and at most 55.6 ps at
-SS), and 2.2 meets them behind its gates. 2.2 meets the power goal of
-95.0 mW with 83.06 mW (R17). The release runs of 1.0, 1.2, 2.0, 2.1 and 2.2
-ended with nothing open (R08, R11, R14, R16, R18), and `tb/pending` is
-empty.
+The other open items of releases 1.0 to 2.1 are given in section 8, "Open
+Items of Earlier Releases", of [doc/releases.rst](doc/releases.rst).
+
+Closed are the clock figures that 1.x missed, which 2.0 and 2.1 meet (port
+registers within 10.7 ps, SRAM leads of 36.8 to 43.9 ps at FF and at most
+55.6 ps at SS) and 2.2 meets behind its gates. 2.2 meets the power goal of
+95.0 mW with 83.06 mW (R17). The release runs of 2.0, 2.1 and 2.2 ended
+with nothing open (R14, R16, R18), and `tb/pending` is empty.
 
 ## Building and testing
 
