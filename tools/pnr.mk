@@ -16,14 +16,16 @@ PNR_SDC_MBIST ?= constraints/itp_mbist.sdc
 PNR_SDC_SHIFT ?= constraints/itp_shift.sdc
 PNR_HOOKS     ?= tools/pnr_hooks.tcl
 
-# A derivative layout names its own settings, macro and clock tree scripts
-# and a stage ahead of global placement.
+# A derivative layout names its own settings, pin, macro and clock tree
+# scripts and a stage ahead of global placement.
 PNR_VARIANT_SETTINGS ?=
 PNR_MACROS_TCL       ?= flow/macros.tcl
 PNR_CTS_TCL          ?= flow/cts.tcl
 PNR_PLACE_START      ?= 6_scan_swap
 PNR_FINISH_FROM      ?= 14_eco_shift
 PNR_TRIM_TCL         ?= flow/lead_trim.tcl
+PNR_PINS_TCL         ?= flow/pins.tcl
+PNR_PINS_DEPS        ?=
 export PNR_VARIANT_SETTINGS PNR_PLACE_START
 
 PNR_COMMON    := flow/settings.tcl $(PNR_VARIANT_SETTINGS)
@@ -54,8 +56,8 @@ $(PNR_DIR)/3_taps.odb: $(PNR_DIR)/2_macros.odb flow/taps.tcl $(PNR_COMMON)
 $(PNR_DIR)/4_pdn.odb: $(PNR_DIR)/3_taps.odb flow/pdn.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/4_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/5_pins.odb: $(PNR_DIR)/4_pdn.odb flow/pins.tcl $(PNR_COMMON)
-	$(PNR_RUN) -log $(PNR_DIR)/logs/5_pins.log flow/pins.tcl
+$(PNR_DIR)/5_pins.odb: $(PNR_DIR)/4_pdn.odb $(PNR_PINS_TCL) $(PNR_PINS_DEPS) $(PNR_COMMON)
+	$(PNR_RUN) -log $(PNR_DIR)/logs/5_pins.log $(PNR_PINS_TCL)
 
 $(PNR_DIR)/6_scan_swap.odb: $(PNR_DIR)/5_pins.odb flow/scan_swap.tcl $(PNR_COMMON)
 	$(PNR_RUN) -log $(PNR_DIR)/logs/6_scan_swap.log flow/scan_swap.tcl
