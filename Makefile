@@ -47,6 +47,7 @@ include tools/release21.mk
 include flow/release21.mk
 include tools/release22.mk
 include flow/release22.mk
+include flow/release23.mk
 include checks/release21.mk
 include tools/checks_sim21.mk
 include checks/release22.mk

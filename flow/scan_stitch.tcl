@@ -30,6 +30,52 @@ if {$flop_count < $scan_chain_count} {
   error "only $flop_count scan flops for $scan_chain_count chains"
 }
 
+# ----------------------------------------------------------------------------
+# cfg_clk flops
+# ----------------------------------------------------------------------------
+
+# A derivative's settings may ask that no chain start or end on a cfg_clk
+# flop. Those flops are found from the cfg_clk port forward through the
+# cells that pass a clock: buffers, inverters, the test clock mux and the
+# clock input of a clock gate.
+set end_rule [expr {[info exists scan_end_clock_rule] && $scan_end_clock_rule}]
+set cfg_clk_flops [dict create]
+if {$end_rule} {
+  set front [list [[$block findBTerm cfg_clk] getNet]]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        if {$pin eq "CLK"} {
+          dict set cfg_clk_flops [$inst getName] 1
+        }
+      } elseif {[regexp {^(BUF|INV|HB|AO22)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend front [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $cfg_clk_flops]} {
+    error "no flop found on cfg_clk"
+  }
+  puts "scan chain ends: [dict size $cfg_clk_flops] cfg_clk flops kept off the chain ends"
+}
+
 # Each chain takes one horizontal band of equal flop count. Inside the band
 # it runs east along the lower half and back west along the upper half, so
 # both of its ends lie near the scan pins on the west edge.
@@ -48,11 +94,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   # A chain must not end on the first stage of a synchronizer, which would
-  # put a metastable flop straight onto a scan output.
+  # put a metastable flop straight onto a scan output. With the end rule
+  # of a derivative, it must neither start nor end on a cfg_clk flop, so
+  # that each scan pin meets a clk flop and is timed like any clk port.
   set end [expr {[llength $order] - 1}]
   while {$end > 0} {
     set name [[lindex $order $end] getName]
-    set hit 0
+    set hit [expr {$end_rule && [dict exists $cfg_clk_flops $name]}]
     foreach pattern $scan_sync_first {
       if {[string match $pattern $name]} {
         set hit 1
@@ -66,6 +114,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$end < [llength $order] - 1} {
     set tail [lindex $order $end]
     set order [concat [lreplace $order $end $end] [list $tail]]
+  }
+  if {$end_rule} {
+    set start 0
+    while {$start < [llength $order] - 1 && [dict exists $cfg_clk_flops [[lindex $order $start] getName]]} {
+      incr start
+    }
+    if {$start > 0} {
+      set head [lindex $order $start]
+      set order [concat [list $head] [lreplace $order $start $start]]
+      puts "scan chain $chain: [$head getName] moved to the head past $start cfg_clk flops"
+    }
+    foreach position {0 end} {
+      set name [[lindex $order $position] getName]
+      if {[dict exists $cfg_clk_flops $name]} {
+        error "scan chain $chain: the flop at $position, $name, is a cfg_clk flop"
+      }
+    }
   }
   lappend chains $order
 }
