@@ -181,7 +181,8 @@ $(HANDOFF_DIR)/itp_shift_%.lib: $(HANDOFF_DIR)/itp_%.spef $(HANDOFF_WORK)/model_
 
 # Each Liberty view is linked with the abstract in a top session of its own
 readback = READBACK_LEF=$(1) READBACK_LIB=$(2) READBACK_MODE=$(3) READBACK_DIR=$(HANDOFF_WORK)/readback \
-           READBACK_REPORT=$(4) $(HANDOFF_CMD) -log $(basename $(4)).log flow/handoff_readback.tcl
+           READBACK_REPORT=$(4) READBACK_PERIOD=$(READBACK_PERIOD) READBACK_REQUIRE_MET=$(READBACK_REQUIRE_MET) \
+           $(HANDOFF_CMD) -log $(basename $(4)).log flow/handoff_readback.tcl
 
 $(HANDOFF_WORK)/readback/itp_%.txt: $(HANDOFF_DIR)/itp.lef $(HANDOFF_DIR)/itp_%.lib flow/handoff_readback.tcl
 	mkdir -p $(@D)
