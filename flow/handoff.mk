@@ -10,6 +10,11 @@ HANDOFF_CORNERS := SS TT FF
 SIM_DIR         ?= build/tb
 PYTHON3         ?= python3
 
+# The read-back clock in func and mbist (ps), and whether a view must meet
+# every arc there
+READBACK_PERIOD      ?= 1111
+READBACK_REQUIRE_MET ?= 0
+
 # The mode constraints are HANDOFF_SDC_PREFIX followed by the mode's name
 HANDOFF_SDC_PREFIX ?= constraints/itp_
 

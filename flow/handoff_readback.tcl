@@ -125,11 +125,12 @@ link_design itp_top
 # Every synchronous port is timed with no outside delay, so that the report
 # gives the view's own arcs. The control port is on cfg_clk outside shift,
 # and the resets are asynchronous there.
+set period [expr {[info exists ::env(READBACK_PERIOD)] ? $::env(READBACK_PERIOD) : 1111}]
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   set control_clock clk
 } else {
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
   create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
   set control_clock cfg_clk
 }
@@ -150,6 +151,7 @@ set report [open $::env(READBACK_REPORT) w]
 puts $report "view         [file tail $lib_file]"
 puts $report "abstract     [file tail $lef_file], [dict size $signals] signal pins"
 puts $report "linked pins  [llength $view_pins] of [dict size $signals]"
+set failing {}
 foreach side {max min} {
   set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
   set worst ""
@@ -164,5 +166,13 @@ foreach side {max min} {
   puts $report [format "%-12s %d endpoints, worst slack %.1f ps, %s -> %s" \
     [expr {$side eq "max" ? "setup arcs" : "hold arcs"}] [llength $paths] [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  if {[get_property $worst slack] < 0} {
+    lappend failing "$side [format %.1f [get_property $worst slack]] ps"
+  }
 }
 close $report
+
+# A release whose views must meet every arc fails on any arc under 0 ps
+if {[info exists ::env(READBACK_REQUIRE_MET)] && $::env(READBACK_REQUIRE_MET) && [llength $failing]} {
+  error "arcs of $lib_file under 0 ps: [join $failing {, }]"
+}
