@@ -52,6 +52,17 @@ r23-signoff: r23-layout $(R22_SYNTH_NETLIST) $(R22_SRC)/applied
 	    --out build/signoff-23-mbist-ir -j $(THREADS)
 	$(R23_SUBMAKE) critical-paths SIGNOFF_RUN=$(R23_SIGNOFF_RUN) CRITICAL_THREADS=$(THREADS)
 	$(MAKE) r23-checks
+	$(MAKE) r23-lead-spread
+
+# The router's SRAM leads against sign-off's on the three layouts of the
+# slot, from which the trim guards are set (plan section 13.5)
+.PHONY: r23-lead-spread
+
+r23-lead-spread:
+	for release in 20 22 23; do \
+	    $(PYTHON3) flow/lead_spread.py --trim build/r$$release/pnr/reports/sram_lead_trim.txt \
+	        --figures build/r$$release/checks/clock_figures.txt --name r$$release || exit 1; \
+	done | tee $(R23_DIR)/lead_spread.txt
 
 # The 2.0 and 2.1 check rules read the 2.3 folders, as for 2.2
 R23_AS_20 = R20_PNR_DIR=$(R23_PNR_DIR) R20_CHECKS_DIR=$(R23_DIR)/checks R20_CHECKS_WORK=$(R23_DIR)/checks-work \
