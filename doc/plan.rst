@@ -1388,7 +1388,8 @@ The rule is met in the chain order rather than in the constraints. The
 constraints of 2.0 to 2.2 are shared by 2.3 unchanged, so the block is
 timed as before, and each scan pin meets a clk flop and becomes an ordinary
 clk port with the clock latency of its flop, as on the other 15 chains.
-The stitch stage finds the 54 ``cfg_clk`` flops from the ``cfg_clk`` port
+The stitch stage finds the 55 ``cfg_clk`` flops (54 in 2.0, and the
+write data flop of bit 3 that 2.1 added) from the ``cfg_clk`` port
 forward through buffers, inverters and the test clock mux. In each chain's
 band it moves the first clk flop of the order to the head and the last
 one to the tail, past any ``cfg_clk`` flops, so every chain keeps its flops
@@ -1414,6 +1415,14 @@ and a view with any setup or hold arc under 0 ps fails it. A top session
 written for 2.1 must take the 2.3 views unchanged, so the 2.3 abstract is
 compared pin for pin with that of 2.0, and each 2.3 Liberty view is also
 read back with the 2.1 abstract.
+
+The 2.2 arc at ``scan_in[4]`` relates to ``cfg_clk`` in the func and mbist
+views, because its flop is a ``cfg_clk`` flop. The read-back times the scan
+pins on clk, so the arc is judged across the two clocks, and at the 1.111
+ns clock of that read-back a clk edge falls 1 ps before a ``cfg_clk`` edge
+(10 ns). A check of each view therefore also requires every arc to relate
+to its pin's clock: ``cfg_clk`` for the control port's pins in func and
+mbist, and clk for every other pin and for every pin in shift.
 
 13.5 Lead trim guards
 ---------------------
@@ -1461,5 +1470,7 @@ adds and the bad input on which each is seen to fail.
    Abstract comparison              the 2.3 abstract equals 2.0's         the 2.2 abstract
    Chain ends                       no head or tail is a ``cfg_clk`` flop the 2.2 chain list, and a
                                                                           ``cfg_clk`` flop planted at a head
-   View read-back                   every arc met at every corner         the 2.2 func view at SS
+   View read-back                   every arc met at every corner         the 2.2 func view at SS, read back
+                                                                          at 1.111 ns as for 2.2
+   View clocks                      every arc relates to its pin's clock  the 2.2 func view at SS
    ================================ ===================================== =====================================

@@ -124,9 +124,13 @@ r23-drc-draws:
 
 # Views of release 2.3, read back at the 1.000 ns clock with every arc met.
 # The abstract must equal 2.0's pin for pin, and 2.2's, whose pins moved,
-# must fail the same comparison. Each Liberty view at SS is also read back
-# with the 2.1 abstract, as a top built for 2.1 would read it.
-.PHONY: r23-handoff
+# must fail the same comparison. Every arc of each 2.3 view must relate to
+# its pin's clock, and the 2.2 func view at SS, whose scan_in[4] arcs
+# relate to cfg_clk, must fail that check. The 2.2 view must also fail the
+# read-back with every arc required as R18 read it, at a 1,111 ps clk
+# whose edges fall 1 ps before a cfg_clk edge. Each 2.3 Liberty view at SS
+# is also read back with the 2.1 abstract, as a top built for 2.1 would.
+.PHONY: r23-handoff r23-views
 
 R23_READBACK_21 = $(R23_DIR)/h/readback-2.1
 r23_readback_21 = READBACK_LEF=$(R21_HANDOFF_DIR)/itp.lef READBACK_LIB=$(R23_HANDOFF_DIR)/itp_$(1)_SS.lib \
@@ -134,10 +138,12 @@ r23_readback_21 = READBACK_LEF=$(R21_HANDOFF_DIR)/itp.lef READBACK_LIB=$(R23_HAN
                   READBACK_PERIOD=1000 READBACK_REQUIRE_MET=1 \
                   $(HANDOFF_CMD) -log $(R23_READBACK_21)/itp_$(1)_SS.log flow/handoff_readback.tcl
 
-r23-handoff: r23-layout r22-handoff r21-handoff
+r23-views: r23-layout
 	$(R23_SUBMAKE) handoff HANDOFF_DIR=$(R23_HANDOFF_DIR) HANDOFF_WORK=$(R23_DIR)/h \
 	    HANDOFF_SDC_PREFIX=constraints/itp12_ SIM_PERIOD=$(R20_PERIOD) READBACK_PERIOD=1000 READBACK_REQUIRE_MET=1 \
 	    SIM_DIR=$(R23_DIR)/tb SIM_FILES="$(R22_SIM_FILES)" CASES_DIR=$(R23_DIR)/checks/tests
+
+r23-handoff: r23-views r22-handoff r21-handoff
 	$(PYTHON3) checks/spare_cells.py --reference $(R23_PNR_DIR)/6_spares.def --def $(R23_PNR_DIR)/final.def \
 	    --settings flow/settings.tcl --variant flow/settings_20.tcl --chains $(R23_PNR_DIR)/scan_chains.tsv \
 	    --list $(R23_HANDOFF_DIR)/itp_spare_cells.txt
@@ -147,7 +153,22 @@ r23-handoff: r23-layout r22-handoff r21-handoff
 	  echo "abstract comparison passed the 2.2 abstract"; exit 1; \
 	fi
 	tail -n 1 $(R23_DIR)/h/abstract_22.txt
-	mkdir -p $(R23_READBACK_21)
+	for mode in func mbist shift; do for corner in SS TT FF; do \
+	    $(PYTHON3) checks/view_clocks.py --lib $(R23_HANDOFF_DIR)/itp_$${mode}_$${corner}.lib --mode $$mode || exit 1; \
+	done; done
+	if $(PYTHON3) checks/view_clocks.py --lib $(R22_HANDOFF_DIR)/itp_func_SS.lib --mode func \
+	    > $(R23_DIR)/h/view_clocks_22.txt; then \
+	  echo "view clock check passed the 2.2 func view at SS"; exit 1; \
+	fi
+	grep "^FAIL scan_in\[4\] relates to cfg_clk" $(R23_DIR)/h/view_clocks_22.txt
+	mkdir -p $(R23_READBACK_21) $(R23_DIR)/h/readback-2.2
+	if READBACK_LEF=$(R22_HANDOFF_DIR)/itp.lef READBACK_LIB=$(R22_HANDOFF_DIR)/itp_func_SS.lib READBACK_MODE=func \
+	    READBACK_DIR=$(R23_DIR)/h/readback-2.2 READBACK_REPORT=$(R23_DIR)/h/readback-2.2/itp_func_SS.txt \
+	    READBACK_PERIOD=1111 READBACK_REQUIRE_MET=1 \
+	    $(HANDOFF_CMD) -log $(R23_DIR)/h/readback-2.2/itp_func_SS.log flow/handoff_readback.tcl; then \
+	  echo "read-back passed the 2.2 func view at SS with an arc under 0 ps"; exit 1; \
+	fi
+	grep "arcs of .* under 0 ps: max" $(R23_DIR)/h/readback-2.2/itp_func_SS.log
 	$(call r23_readback_21,func)
 	$(call r23_readback_21,mbist)
 	$(call r23_readback_21,shift)
