@@ -107,3 +107,21 @@ itp-2.2,setup_slack_ns,0.017978
 itp-2.2,synth_cells,28232
 itp-2.2,timed_endpoints,71954
 itp-2.2,wire_length_um,279941
+itp-2.3,bench_lookup_latency_cycles,6
+itp-2.3,bench_lookup_stall_cycles,0
+itp-2.3,bench_mbist_cycles,2571
+itp-2.3,bench_redirect_restore_cycles,1
+itp-2.3,bench_update_rate_pct,50
+itp-2.3,cell_area_um2,6006.87
+itp-2.3,core_area_um2,22052.2
+itp-2.3,die_area_um2,22698.4
+itp-2.3,excepted_endpoints,2066
+itp-2.3,exceptions,18
+itp-2.3,hold_slack_ns,0.009388
+itp-2.3,max_delays_ns,1
+itp-2.3,period_ns,1
+itp-2.3,power_mw,82.8664
+itp-2.3,setup_slack_ns,0.032565
+itp-2.3,synth_cells,28232
+itp-2.3,timed_endpoints,71954
+itp-2.3,wire_length_um,277356
