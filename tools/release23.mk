@@ -6,7 +6,9 @@
 # Release 2.3 lays out the 2.2 netlist again, so its placed and routed
 # netlists are proved equal to the 2.2 RTL by the job of make equivalence
 # (eqcheck, tools.mk), with the 2.2 synthesis as the reference netlist.
-R23_EQ_INPUTS = $(R22_EQ_INPUTS)
+R23_DIR       := build/r23
+R23_PNR_DIR   := $(R23_DIR)/pnr
+R23_EQ_INPUTS  = $(R22_EQ_INPUTS)
 
 $(R23_DIR)/equivalence-placed.done: $(R23_PNR_DIR)/9_detail_place.v $(R23_EQ_INPUTS)
 	$(call r22_equivalence,$(basename $@),$<)
