@@ -7,8 +7,7 @@
 # signal pin where release 2.0 has it (flow/slot_pins_20.tsv, written from
 # the routed 2.0 DEF by flow/slot_pins.py) and no scan chain starting or
 # ending on a cfg_clk flop. 2.2 and 2.3 share their RTL and synthesis.
-R23_DIR         := build/r23
-R23_PNR_DIR     := $(R23_DIR)/pnr
+# tools/release23.mk names the 2.3 folders.
 R23_CONFIG      := signoff/itp_23.toml
 R23_SIGNOFF_RUN := build/signoff/itp-2.3
 R23_HANDOFF_DIR := build/handoff-2.3
