@@ -518,3 +518,58 @@ read-back top session, where the input is timed against clk with the
 port budget. The path is unused outside shift, and in the shift views it
 meets with the rest. A top level should not take that arc in func or
 mbist as a path to close.
+
+16 Release 2.3
+==============
+
+Release 2.3 is the release for the 2.0 and 2.1 slot with the power of 2.2.
+It is the 2.2 RTL and netlist, unchanged, laid out again with every signal
+pin at the name, edge, layer, shape and position that it has in the routed
+2.0 layout (plan, section 13). The outline, supply pins, abstract, port
+budgets, SDC clocks and the figures of section 13 stand, so a top level
+built for 2.0 or 2.1 takes 2.3 without a change of floorplan, routing to
+the pins or supply. The function, the macro clock gates and the power
+figures are those of 2.2 (section 15). What differs from 2.2 is below,
+with the figures of run record R19.
+
+.. table:: Release 2.3 against 2.2
+
+   ============================ ====================================================
+   Item                         2.3
+   ============================ ====================================================
+   Function                     that of 2.2, at the ports in every mode
+   Layout                       new, in the 2.0 slot, from the same netlist
+   Pin positions                those of 2.0 and 2.1, all 542 signal pins
+   Scan chains                  16, stitched anew, and no chain starts or ends on
+                                a ``cfg_clk`` flop
+   Constraints                  ``constraints/itp12_func.sdc``, ``itp12_mbist.sdc``
+                                and ``itp12_shift.sdc``, as for 2.0 and 2.2
+   ============================ ====================================================
+
+16.1 Pins and views
+-------------------
+
+``make handoff`` builds the 2.3 views in ``build/handoff-2.3``: GDS,
+netlist, DEF, the LEF abstract, Liberty per mode and corner from the 2.2
+constraints at 1.000 ns, SPEF, SDC, the scan and BIST descriptions and the
+spare-cell list. The abstract is compared pin for pin with that of 2.0 and
+must be equal. Each Liberty view is read back in a top session at the
+1.000 ns clock with every arc met, and also with the 2.1 abstract, as a
+top level built for 2.1 reads it. Every arc of a 2.3 view relates to its
+pin's clock: ``cfg_clk`` for the control port's pins in func and mbist, and
+clk for every other pin, the scan pins included.
+
+Against 2.1 the top level must take the new timing views, netlist, GDS,
+test patterns and power figures, and its IR case can use the lower macro
+currents of 2.2. A top level that names the control port's registers in
+its own constraints names ``u_cfg_port.wdata_q[3]`` for write data bit 3
+instead of the 2.1 spare flop ``spare_2_SDFHx1``. All 280 spare cells of
+2.3 are unused.
+
+16.2 Scan
+---------
+
+The chains are stitched by location on the new placement, as for 2.2, and
+the first and last flop of each chain is a clk flop, so every scan pin is
+timed on clk like any other clk port. Test patterns made for 2.1 or 2.2
+must be made again for 2.3, from the STIL description of the hand-off.
