@@ -7,7 +7,50 @@
 Tamalpais-ITP Release History
 =============================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 is the 2.2 netlist laid out again on the pins of 2.0, so that
+it takes the 2.0 and 2.1 slot with the power of 2.2 (plan, section 13). The
+RTL is that of 2.2 (``rtl/`` with ``eco/rtl.patch``, ``eco/rtl21.patch``
+and ``eco/rtl22.patch``) and the synthesis netlist is 2.2's (28,232 cells),
+so function, power goal and targets are unchanged.
+
+The layout (``make r23-layout``) is the 2.2 flow with three changes, set in
+``flow/settings_23.tcl``. The pin stage creates the 542 signal pins from
+``flow/slot_pins_20.tsv``, which ``flow/slot_pins.py`` writes from the routed
+2.0 DEF and which refuses a pin that is missing, extra or off its track.
+The stitch stage keeps the ``cfg_clk`` flops off the first and last places
+of every chain, so every scan input and output of the func and mbist views
+relates to clk, and the 2.2 setup stage is dropped. The SRAM lead trim
+guards are 2.0 ps at FF and 3.5 ps at SS, set from the router's and
+sign-off's leads of 2.0 and 2.2. The configuration ``signoff/itp_23.toml``
+includes the locked 2.2 limits and adds a ``frozen`` comparison with the
+routed 2.0 DEF that keeps the ports, pin shapes, pin order and outline.
+
+.. table:: Runs of release 2.3
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R19   c9e3191 ``make r23-signoff``,         ``SIGNOFF PASS itp-2.3: 30 passed``
+                 with ``--record``
+   R20   65930e5 ``make signoff`` of all seven ``SIGNOFF PASS`` for each release
+                 releases, clean checkout
+   ===== ======= ============================= ===================================
+
+R19 gave setup +32.6 ps at SS (2.2: +18.0 ps), hold +9.4 ps at FF,
+``power_mw`` 82.87 mW on the functional workload, a static drop of 0.81%,
+an SLVT share of 4.87%, port registers within 7.2 ps of the mean clock and
+SRAM leads of 32.7 to 39.6 ps at FF and at most 54.8 ps at SS behind the
+gates. Every pin equals 2.0's in the project's pin check and in the
+sign-off's ``frozen`` check, and the nine views read back with every arc
+met at 1.000 ns (run record R19).R20 signed off all seven
+releases on one clean checkout with every routed DEF at the MD5 of its
+record. The 2.3 release run, its hand-off with the abstract comparison and
+DRC seeds 4 and 5 have not run (run record R20, section 3).
+
+2 Release 2.2
 =============
 
 Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
@@ -54,7 +97,7 @@ edges, layers and spans of 2.0, but 491 of the 544 pins moved along their
 edges, so the abstract comparison with 2.0 fails (run record R18,
 section 5).
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
@@ -110,7 +153,7 @@ integration notes, section 14, give what differs from 2.0.
    change drawn over it in white (the die's pins show in white as well),
    from the 2.1 layout of commit 47c67f4, written by ``make r21-picture``.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is the release 1.1 function in a new layout for a square slot of
@@ -178,7 +221,7 @@ them back. The integration notes, section 13, give what differs from 1.x.
    The routed 2.0 layout of commit ec53986 without M8 and M9, written by
    ``make r20-picture``.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is the 1.0 GHz grade of release 1.1. ``clk`` runs at 1.000 ns in
@@ -240,7 +283,7 @@ gets in 1.2.
    The routed 1.2 layout of commit 5ee6b63 without M8 and M9, written by
    ``make r12-layout r12-picture``.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 mends the checkpoint rule. A hit is returned as a miss from 30
@@ -286,7 +329,7 @@ checks passed on the 1.1 layout. ``make handoff`` builds the 1.1 views in
 ``build/handoff-1.1``, whose abstract keeps the pins and outline of 1.0. The
 integration notes, section 11, give what integration gets in 1.1.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the layout of commit f89d51d, handed off with the views that
@@ -326,10 +369,10 @@ give what the top level needs.
    placement of every cell of it that the ECO does not remove, and release
    1.2 that of every 1.1 cell but 79 that it resized.
 
-7 Records of the Figures
+8 Records of the Figures
 ========================
 
-7.1 Runs of each release
+8.1 Runs of each release
 ------------------------
 
 The figures of release 1.0 are from run R07, ``make signoff`` on a clean
@@ -360,7 +403,7 @@ The figures of release 2.0 are from run R14, ``make r20-signoff`` with
 clean clone of 39d8244 gave the same figures. The figures of release 2.1
 are from run R15, ``make r21-signoff`` with ``--record`` on commit 82ba2c1.
 
-7.2 All five releases on one checkout
+8.2 All five releases on one checkout
 -------------------------------------
 
 Run R16 signed off all five releases on one clean checkout of commit
@@ -382,12 +425,12 @@ commits that follow add the 2.2 sources and scripts, and the layout's
 lead-trim step takes its script from a variable whose default is
 ``flow/lead_trim.tcl``.
 
-7.3 Testbench and critical paths
+8.3 Testbench and critical paths
 --------------------------------
 
 The mutant draw and the coverage of the testbench in each sign-off run are
 below. The eight hand-made mutants of the 2.1 logic are counted apart
-(section 2).
+(section 3).
 
 .. table:: Mutants caught and coverage
 
@@ -417,7 +460,7 @@ clock of 1.2, 2.0 and 2.1 is 1.000 ns.
    2.1     R15    +89.6               +125.2       +153.3             +40.9
    ======= ====== =================== ============ ================== =============
 
-8 Open Items of Earlier Releases
+9 Open Items of Earlier Releases
 ================================
 
 The open items of release 2.1 are listed below.

@@ -18,9 +18,9 @@ laid out again by ``make r23-layout`` with the settings of
 signal pins there: 116 on M4 at the west edge, 191 on M5 at the north edge
 and 235 on M5 at the south edge. The first layout ran to the end in about
 11 minutes with 8 threads, and was built once more unchanged from the pin
-stage after the pin file's header was reworded. The second build is the
-one signed off below (``build/r23/pnr/final.def``, MD5
-af24e2ba270e3d86821a83e294572dd0).
+stage after the pin file's header was reworded. The second build, at
+commit eba35a7, is the one signed off below (``build/r23/pnr/final.def``,
+MD5 af24e2ba270e3d86821a83e294572dd0).
 
 The flow is that of 2.2 without its setup stage: the lead trim is the last
 routed stage. In the router's timing, func setup was +15.7 ps after the
@@ -159,12 +159,13 @@ arcs relate to ``cfg_clk``, and fails the read-back with every arc
 required at R18's 1.111 ns clock (setup -105.1 ps). Read back at 1.000 ns,
 the 2.2 view passes, because a clk edge then falls on each ``cfg_clk``
 edge. The abstract comparison with 2.0 and the read-back with the 2.1
-abstract run in ``make r23-handoff`` (R20).
+abstract, in ``make r23-handoff``, have not run yet (R20, section 3).
 
 7 Not checked
 =============
 
-The deck checked the windows of the default draw only in this run, and the
-draws of seeds 2 to 5 are in R20. The views were read back only in the
+Besides the default draw, DRC draws of seeds 2 and 3 passed on this build;
+seeds 4 and 5 did not finish, so no window count is given (R20, section
+3). The views were read back only in the
 development build here. Power and drop rest on the locked macro powers, as
 for 2.2.

@@ -35,6 +35,8 @@ area is the standard-cell area.
    R16   03c3dad  release, all 5   +40.9     0      +5.1      n/a      0     6,018
    R17   fbbe31f  GDS, sign-off    +18.0     0      +8.5      1 tr.    0     5,963
    R18   097805e  release, all 6   +18.0     0      +8.5      1 tr.    0     5,963
+   R19   c9e3191  GDS, sign-off    +32.6     0      +9.4      1 tr.    0     6,007
+   R20   65930e5  sign-off, all 7  +32.6     0      +9.4      1 tr.    0     6,007
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -55,7 +57,11 @@ matched their records. R17 is release 2.2, a new layout of the gated RTL in
 the 2.0 slot; "1 tr." is the one track of overflow on one gcell edge that
 its global route ended with, as 2.0's did. R18 is ``make signoff`` of all
 six releases on one clean checkout, with the 2.2 release run; its row gives
-the 2.2 figures, and the other five releases matched their records.
+the 2.2 figures, and the other five releases matched their records. R19 is
+release 2.3, the 2.2 netlist laid out again on the pins of 2.0. R20 is
+``make signoff`` of all seven releases on one clean checkout without the
+2.3 release run; its row gives the 2.3 figures, and the other six releases
+matched their records.
 
 Records:
 
@@ -77,6 +83,8 @@ Records:
 - `r16_signoff_all.rst`: sign-off of all five releases on one clean checkout, the 2.1 release run, DRC draws and views of 2.1
 - `r17_power_recovery.rst`: release 2.2, the macro clock gates, their layout and sign-off against the power goal
 - `r18_signoff_six.rst`: sign-off of all six releases on one clean checkout, the 2.2 release run, DRC draws, views and CI of 2.2
+- `r19_slot_pins.rst`: release 2.3 on the 2.0 slot pins: pins, chain ends, sign-off against 2.2, leads of router and sign-off on three layouts, views
+- `r20_signoff_seven.rst`: sign-off of all seven releases on one clean checkout, and what of 2.3 has not run
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and
