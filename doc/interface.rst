@@ -90,9 +90,10 @@ are both high. Its response is on the pins in cycle p+6, with
 ``lu_rsp_valid`` high, unless a cancel or a redirect removes it (section 5).
 Responses return in request order and there is at most one per cycle.
 
-``lu_req_ready`` is low while the clk domain is in reset, during the table
-clear that follows every reset (section 9), and in MBIST mode. It is high at
-every other time. A request presented while it is low is dropped.
+``lu_req_ready`` is low while the clk domain is in reset, from the
+assertion of ``rst_n`` on (section 9), during the table clear that follows
+every reset, and in MBIST mode. It is high at every other time. A request
+presented while it is low is dropped.
 
 The response outputs other than ``lu_rsp_valid`` have no meaning while
 ``lu_rsp_valid`` is low. On a miss, ``lu_rsp_target`` and
@@ -171,8 +172,11 @@ A lookup with PC ``pc`` and path history ``g`` is answered as follows.
 
 A table answers as a miss, and the chooser as weakly global, when the lookup
 enable is off (section 8) and when an update has displaced the lookup from
-that table's bank (section 6.3). The path history ``g`` is the one in
-effect in cycle p+1 for a lookup accepted in cycle p (section 4).
+that table's bank (section 6.3). A lookup made with the lookup enable off
+reads no table and is never displaced. The path history ``g`` is the one in
+effect in cycle p+1 for a lookup accepted in cycle p (section 4). Bits 0 and
+2 of CONTROL act on a lookup accepted in cycle p as they stand in cycle p+1,
+once for all of its table reads.
 
 3.5 Metadata
 ------------
@@ -372,8 +376,9 @@ returned as a miss. The rule of release 1.1 costs one checkpoint for hits
 A retire record is accepted in a cycle when ``rt_valid`` and ``rt_ready`` are
 both high. ``rt_ready`` is low only when the update queue holds
 ``UPDATE_QUEUE_DEPTH`` records, while the clk domain is in reset, during the
-table clear and in MBIST mode. Accepted records are applied in order. The
-block sustains at least one record every two cycles while lookups arrive
+table clear and in MBIST mode. A record presented while ``rt_ready`` is low
+is not taken and need not be held. Accepted records are applied in order.
+The block sustains at least one record every two cycles while lookups arrive
 every cycle, whatever banks they use.
 
 5.2 Updates
@@ -381,7 +386,9 @@ every cycle, whatever banks they use.
 
 A record with PC ``pc``, resolved target ``t`` and metadata ``m`` updates the
 four tables as below, when the training enable is set. With training off the
-record is accepted and only its checkpoint effect (section 4.5) applies.
+record is accepted and only its checkpoint effect (section 4.5) applies. The
+training enable is taken as each record is accepted. A record accepted with
+training off does not enter the update queue.
 
 Target caches
    The GTC entry at ``m.gtc_index`` is read and updated with tag
@@ -496,16 +503,18 @@ after ``cfg_req`` has fallen and the clk side has lowered its acknowledge. An
 access takes about 8 ``cfg_clk`` cycles.
 
 A request is accepted only while neither domain is in reset and the previous
-handshake has fully ended. The clk domain's reset state reaches ``cfg_clk``
-through a synchronizer, so a request can still be accepted in the first two
-``cfg_clk`` cycles after ``rst_n`` is asserted. Such a request is completed
+handshake has fully ended. The assertion of ``rst_n`` closes the port from
+the second rising edge of ``cfg_clk`` after it. A request that the port
+first samples at that edge or later is accepted once the clk domain has left
+reset, and is then performed. One accepted at the first edge is completed
 with ``cfg_ack`` and read data 0. After a clk-domain reset the clk side takes
 no request until it has seen the registered request low, so a request from
 before the reset is never performed after it.
 
 The handshake needs ``clk`` to run at least twice as fast as ``cfg_clk``
-(it runs nine times as fast) and ``rst_n`` to stay asserted for at least
-three ``cfg_clk`` cycles.
+(it runs nine times as fast), ``rst_n`` to stay asserted for at least three
+``cfg_clk`` cycles and ``cfg_rst_n`` for at least one ``cfg_clk`` cycle.
+``cfg_clk`` may be stopped while ``cfg_req`` and ``cfg_ack`` are low.
 
 7.2 Resets
 ----------
@@ -532,7 +541,8 @@ Each side's handshake state is reset only by its own reset.
 ===========
 
 The register map is below. Addresses are word addresses. Unlisted addresses
-read 0 and ignore writes. Reads return the clk-domain value when the clk side
+and unlisted bits read 0 and ignore writes, and BIST_CONTROL reads 0. Reads
+return the clk-domain value when the clk side
 performs the access. Event counters are 32 bits, wrap, reset to 0, and are
 cleared by a write of any value.
 
@@ -546,6 +556,7 @@ cleared by a write of any value.
                                     [2] chooser hash select (reset 0),
                                     [3] global only (reset 0, release 2.1, section 3.6)
    0x002   STATUS            RO     [0] clear busy, [1] queue full, [2] updater idle,
+                                    also 1 during the clear and in MBIST mode,
                                     [3] mbist_mode, [12:8] checkpoint head,
                                     [20:16] checkpoint allocation pointer
    0x003   QUEUE_DEPTH       RO     UPDATE_QUEUE_DEPTH
@@ -580,10 +591,13 @@ Cancels and redirects count only while ``lu_req_ready`` is high.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in
 the clk domain. While it is asserted, and until the clear ends, every
-lookup, retire record, cancel and redirect is refused. The reset empties the
-lookup pipeline (no response returns for a lookup in flight), the update
-queue (accepted records are lost), the history and the checkpoint file, and
-resets the registers and counters. After every release in functional mode a
+lookup, retire record, cancel and redirect is refused. Its assertion takes
+``lu_req_ready``, ``rt_ready`` and ``lu_rsp_valid`` low, and ``mbist_done``
+and ``mbist_fail`` to 0, without waiting for a ``clk`` edge, so no transfer
+completes and no response returns at the edge that follows it. The reset
+empties the lookup pipeline (no response returns for a lookup in flight),
+the update queue (accepted records are lost), the history and the
+checkpoint file, and resets the registers and counters. After every release in functional mode a
 clear engine writes zeros to every row of every bank in parallel. The clear
 takes 256 cycles, and ``lu_req_ready`` and ``rt_ready`` rise no later than
 270 cycles after ``rst_n`` rises. A lookup or record presented in the first
