@@ -41,6 +41,7 @@ include tools/release12.mk
 include eco/release12.mk
 include eco/release21.mk
 include eco/release22.mk
+include eco/release24.mk
 include tools/release20.mk
 include flow/release20.mk
 include tools/release21.mk
