@@ -5,13 +5,11 @@
 
 # Release 2.4 is the 2.2 sources with the 2.4 patches applied on top. The
 # RTL patch closes the ports at the assertion of the clk reset, and the
-# bench patch adds the runs that see it.
+# bench patch adds the cases that see it to the clk reset and BIST runs.
 R24_DIR     := build/r24
 R24_SRC     := $(R24_DIR)/src
 R24_DESIGN  := design24.json
 R24_PATCHES := $(R22_PATCHES) eco/rtl24.patch $(wildcard eco/bench24.patch)
-R24_TESTS   := workload redirect cancel order checkpoints registers reset_clk reset_cfg \
-               reset_edge reset_control mbist mbist_fault random-3 random-7
 
 R24_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R24_DESIGN)"))["files"]))' 2>/dev/null)
 R24_SIM_FILES  = $(addprefix $(R24_SRC)/,$(SIM_MODELS) $(RTL_FILES) model/itp_model.sv tb/itp_tb.sv)
@@ -41,19 +39,19 @@ r24-sources: $(R24_SRC)/applied
 
 # Every run of the 2.4 testbench on the 2.4 RTL at 1.000 ns
 r24-bench: $(R24_SRC)/applied
-	$(MAKE) sim-verilator SIM_DIR=$(R24_DIR)/tb SIM_FILES="$(R24_SIM_FILES)" SIM_PERIOD=$(R20_PERIOD) \
-	    SIM_TESTS="$(R24_TESTS)"
+	$(MAKE) sim-verilator SIM_DIR=$(R24_DIR)/tb SIM_FILES="$(R24_SIM_FILES)" SIM_PERIOD=$(R20_PERIOD)
 
-# The two new runs on the 2.2 RTL must each end in a bench failure, not a
-# pass, a crash or a build error.
+# The clk reset and BIST runs of the 2.4 testbench on the 2.2 RTL must each
+# end in a bench failure of the new cases, not a pass, a crash or a build
+# error.
 R24_ON_22_FILES = $(addprefix $(R24_SRC)/,$(SIM_MODELS)) $(R22_RTL_FILES) \
                   $(R24_SRC)/model/itp_model.sv $(R24_SRC)/tb/itp_tb.sv
 
 r24-bench-on-2.2: $(R24_SRC)/applied $(R22_SRC)/applied
 	mkdir -p $(R24_DIR)/tb-2.2
-	for test in reset_edge reset_control; do \
+	for test in reset_clk mbist; do \
 	    if $(MAKE) sim-verilator-$$test SIM_DIR=$(R24_DIR)/tb-2.2 SIM_FILES="$(R24_ON_22_FILES)" \
-	        SIM_PERIOD=$(R20_PERIOD) SIM_TESTS="$(R24_TESTS)" > $(R24_DIR)/tb-2.2/$$test.make.log 2>&1; then \
+	        SIM_PERIOD=$(R20_PERIOD) > $(R24_DIR)/tb-2.2/$$test.make.log 2>&1; then \
 	        echo "r24-bench-on-2.2: the $$test run passed on the 2.2 RTL" >&2; exit 1; \
 	    fi; \
 	    grep -m 3 'BENCH FAIL\|Error' $(R24_DIR)/tb-2.2/verilator/$$test.log; \

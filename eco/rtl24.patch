@@ -1,27 +1,53 @@
-# Release 2.4 RTL change, on top of eco/rtl22.patch: the clk reset closes
-# the lookup, retire and BIST outputs as soon as it is asserted, and the
-# control port on cfg_clk from the second edge after it (interface
-# specification, sections 3.1, 5.1, 7.1 and 9).
+# Release 2.4 RTL change, on top of eco/rtl22.patch: a port reset, a second
+# synchronizer of rst_n, closes the lookup, retire and BIST outputs as soon
+# as rst_n is asserted, and its cfg_clk copy closes the control port from
+# the second cfg_clk edge after it (interface specification, sections 7.1
+# and 9).
 --- a/rtl/itp.sv
 +++ b/rtl/itp.sv
-@@ -84,6 +84,16 @@
+@@ -84,6 +84,41 @@
          .reset_out_n (cfg_side_rst_n)
      );
  
-+    // The clk reset on the cfg_clk side, which closes the control port
++    // The registers behind the lookup, retire and BIST outputs take the
++    // clk reset only at the next edge, so the port reset gates them after
++    // the register. It is a second synchronizer of rst_n with only these
++    // gates and the control port's copy as its load. The logic inside takes
++    // the ungated signals, which differ only until that edge resets it.
++    logic port_rst_n;
++    logic lookup_ready;
++    logic lookup_rsp_valid;
++    logic retire_ready;
++    logic bist_done_out;
++    logic bist_fail;
++
++    itp_reset_sync u_port_reset_sync (
++        .clk         (clk),
++        .test_mode   (test_mode),
++        .reset_in_n  (rst_n),
++        .reset_out_n (port_rst_n)
++    );
++
++    assign lu_req_ready = lookup_ready & port_rst_n;
++    assign lu_rsp_valid = lookup_rsp_valid & port_rst_n;
++    assign rt_ready     = retire_ready & port_rst_n;
++    assign mbist_done   = bist_done_out & port_rst_n;
++    assign mbist_fail   = bist_fail & port_rst_n;
++
++    // The port reset on the cfg_clk side, which closes the control port
 +    logic clk_reset_cfg_n;
 +
 +    itp_reset_sync u_clk_reset_cfg_sync (
 +        .clk         (cfg_clock),
 +        .test_mode   (test_mode),
-+        .reset_in_n  (clk_rst_n),
++        .reset_in_n  (port_rst_n),
 +        .reset_out_n (clk_reset_cfg_n)
 +    );
 +
      // ------------------------------------------------------------------------
      // Control port and registers
      // ------------------------------------------------------------------------
-@@ -105,6 +115,7 @@
+@@ -105,6 +140,7 @@
          .cfg_rdata (cfg_rdata),
          .clk       (clk),
          .rst_n     (clk_rst_n),
@@ -29,6 +55,64 @@
          .reg_access (reg_access),
          .reg_write (reg_write),
          .reg_addr  (reg_addr),
+@@ -176,7 +212,7 @@
+         .bist_start           (bist_start_request),
+         .bist_busy            (bist_busy),
+         .bist_done            (bist_done),
+-        .bist_fail            (mbist_fail),
++        .bist_fail            (bist_fail),
+         .bist_cycles          (bist_cycles),
+         .bank_fail            (bank_fail),
+         .bank_first_row       (bank_first_row),
+@@ -212,8 +248,8 @@
+         .busy         (bist_busy),
+         .done         (bist_done),
+         .cycles       (bist_cycles),
+-        .mbist_done   (mbist_done),
+-        .mbist_fail   (mbist_fail)
++        .mbist_done   (bist_done_out),
++        .mbist_fail   (bist_fail)
+     );
+ 
+     itp_clear u_clear (
+@@ -268,8 +304,8 @@
+         .lu_req_valid         (lu_req_valid),
+         .lu_req_pc            (lu_req_pc),
+         .lu_cancel            (lu_cancel),
+-        .lu_req_ready         (lu_req_ready),
+-        .lu_rsp_valid         (lu_rsp_valid),
++        .lu_req_ready         (lookup_ready),
++        .lu_rsp_valid         (lookup_rsp_valid),
+         .lu_rsp_hit           (lu_rsp_hit),
+         .lu_rsp_provider      (lu_rsp_provider),
+         .lu_rsp_target        (lu_rsp_target),
+@@ -314,7 +350,7 @@
+     itp_history u_history (
+         .clk                  (clk),
+         .rst_n                (clk_rst_n),
+-        .accept_enable        (lu_req_ready),
++        .accept_enable        (lookup_ready),
+         .cancel_act           (cancel_act),
+         .response_take        (response_take),
+         .response_hash        (response_hash),
+@@ -322,7 +358,7 @@
+         .redir_ckpt           (redir_ckpt),
+         .redir_target         (redir_target),
+         .redir_fold           (redir_fold),
+-        .retire_accept        (rt_valid & rt_ready),
++        .retire_accept        (rt_valid & retire_ready),
+         .retire_ckpt          (rt_meta[65:61]),
+         .retire_ckpt_taken    (rt_meta[60]),
+         .history              (history),
+@@ -371,7 +407,7 @@
+         .rt_pc               (rt_pc),
+         .rt_target           (rt_target),
+         .rt_meta             (rt_meta),
+-        .rt_ready            (rt_ready),
++        .rt_ready            (retire_ready),
+         .train_enable        (train_enable),
+         .block               (clear_active | mbist_mode),
+         .queue_full          (queue_full),
 --- a/rtl/itp_cfg_port.sv
 +++ b/rtl/itp_cfg_port.sv
 @@ -18,6 +18,7 @@
@@ -70,102 +154,3 @@
  
      // A clk reset with the request outstanding ends the handshake with read
      // data 0, because the clk side then holds its reset state and never
---- a/rtl/itp_lookup.sv
-+++ b/rtl/itp_lookup.sv
-@@ -77,21 +77,26 @@
-     // L1 request
-     // ------------------------------------------------------------------------
- 
-+    logic        ready_q;
-     logic        l1_valid_q;
-     logic [47:2] l1_pc_q;
- 
-     always_ff @(posedge clk) begin
-         if (!rst_n) begin
--            lu_req_ready <= 1'b0;
-+            ready_q      <= 1'b0;
-             cancel_act   <= 1'b0;
-             l1_valid_q   <= 1'b0;
-         end else begin
--            lu_req_ready <= ~clear_busy & ~mbist_mode;
-+            ready_q      <= ~clear_busy & ~mbist_mode;
-             cancel_act   <= lu_cancel & lu_req_ready;
-             l1_valid_q   <= lu_req_valid & lu_req_ready;
-         end
-     end
- 
-+    // The synchronous reset acts only at the next edge, so the reset itself
-+    // closes the handshake and the response as soon as it is asserted.
-+    assign lu_req_ready = ready_q & rst_n;
-+
-     always_ff @(posedge clk) begin
-         l1_pc_q <= lu_req_pc[47:2];
-     end
-@@ -417,9 +422,10 @@
-         rsp_ckpt_full_q     <= predicted & ckpt_full_next;
-     end
- 
--    // The response of a lookup cancelled in its last cycle is removed after
--    // the register, which leaves one gate before the pin.
--    assign lu_rsp_valid = rsp_valid_q & ~kill;
-+    // The response of a lookup cancelled in its last cycle, and every response
-+    // once the reset is asserted, is removed after the register, which leaves
-+    // one gate before the pin.
-+    assign lu_rsp_valid = rsp_valid_q & ~kill & rst_n;
- 
-     assign lu_rsp_meta = {rsp_ltc_hash_q, rsp_gtc_hash_q, lu_rsp_ckpt, lu_rsp_hit,
-                           rsp_ltc_hit_q, rsp_gtc_hit_q, rsp_chooser_index_q,
---- a/rtl/itp_mbist.sv
-+++ b/rtl/itp_mbist.sv
-@@ -151,7 +151,8 @@
-     assign busy       = running_q || drain_q != 3'd0;
-     assign done       = done_q;
-     assign cycles     = 32'(cycles_q);
--    assign mbist_done = done_q;
--    assign mbist_fail = fail_q;
-+    // Cleared at the pins by the reset itself, ahead of the synchronous reset
-+    assign mbist_done = done_q & rst_n;
-+    assign mbist_fail = fail_q & rst_n;
- 
- endmodule
---- a/rtl/itp_updater.sv
-+++ b/rtl/itp_updater.sv
-@@ -61,6 +61,7 @@
- 
-     // The retire inputs arrive late in the cycle, so an accepted record is
-     // held in a stage register and enters the queue one cycle later.
-+    logic        ready_q;
-     logic        accept;
-     logic        enqueue;
-     logic        stage_valid_q;
-@@ -76,8 +77,10 @@
-     logic [7:0]  stage_gtc_hash_q;
-     logic [7:0]  stage_ltc_hash_q;
- 
--    assign accept  = rt_valid & rt_ready;
--    assign enqueue = accept & train_enable;
-+    // Closed by the reset itself, ahead of the synchronous reset of ready_q
-+    assign rt_ready = ready_q & rst_n;
-+    assign accept   = rt_valid & rt_ready;
-+    assign enqueue  = accept & train_enable;
- 
-     always_ff @(posedge clk) begin
-         if (!rst_n) begin
-@@ -194,7 +197,7 @@
-         if (!rst_n) begin
-             write_pointer_q <= '0;
-             stored_q        <= '0;
--            rt_ready        <= 1'b0;
-+            ready_q         <= 1'b0;
-             update_accepted <= 1'b0;
-             for (int t = 0; t < 4; t++) begin
-                 read_pointer_q[t] <= '0;
-@@ -205,7 +208,7 @@
-                 write_pointer_q <= (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
-             end
-             stored_q        <= stored_next;
--            rt_ready        <= ~block & (occupancy_next != COUNT_BITS'(DEPTH));
-+            ready_q         <= ~block & (occupancy_next != COUNT_BITS'(DEPTH));
-             update_accepted <= accept;
-             for (int t = 0; t < 4; t++) begin
-                 if (take[t]) begin
