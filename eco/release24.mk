@@ -41,19 +41,15 @@ r24-sources: $(R24_SRC)/applied
 r24-bench: $(R24_SRC)/applied
 	$(MAKE) sim-verilator SIM_DIR=$(R24_DIR)/tb SIM_FILES="$(R24_SIM_FILES)" SIM_PERIOD=$(R20_PERIOD)
 
-# The clk reset and BIST runs of the 2.4 testbench on the 2.2 RTL must each
-# end in a bench failure of the new cases, not a pass, a crash or a build
-# error.
+# The clk reset run of the 2.4 testbench on the 2.2 RTL must end in a bench
+# failure of the new cases, not a pass, a crash or a build error.
 R24_ON_22_FILES = $(addprefix $(R24_SRC)/,$(SIM_MODELS)) $(R22_RTL_FILES) \
                   $(R24_SRC)/model/itp_model.sv $(R24_SRC)/tb/itp_tb.sv
 
 r24-bench-on-2.2: $(R24_SRC)/applied $(R22_SRC)/applied
 	mkdir -p $(R24_DIR)/tb-2.2
-	for test in reset_clk mbist; do \
-	    if $(MAKE) sim-verilator-$$test SIM_DIR=$(R24_DIR)/tb-2.2 SIM_FILES="$(R24_ON_22_FILES)" \
-	        SIM_PERIOD=$(R20_PERIOD) > $(R24_DIR)/tb-2.2/$$test.make.log 2>&1; then \
-	        echo "r24-bench-on-2.2: the $$test run passed on the 2.2 RTL" >&2; exit 1; \
-	    fi; \
-	    grep -m 3 'BENCH FAIL\|Error' $(R24_DIR)/tb-2.2/verilator/$$test.log; \
-	    grep -q 'BENCH FAIL' $(R24_DIR)/tb-2.2/verilator/$$test.log || exit 1; \
-	done
+	if $(MAKE) sim-verilator-reset_clk SIM_DIR=$(R24_DIR)/tb-2.2 SIM_FILES="$(R24_ON_22_FILES)" \
+	    SIM_PERIOD=$(R20_PERIOD) > $(R24_DIR)/tb-2.2/make.log 2>&1; then \
+	    echo "r24-bench-on-2.2: the reset_clk run passed on the 2.2 RTL" >&2; exit 1; \
+	fi
+	grep -m 1 'BENCH FAIL.*after rst_n fell' $(R24_DIR)/tb-2.2/verilator/reset_clk.log

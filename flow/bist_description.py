@@ -42,11 +42,14 @@ def read_cycles(path):
     lines = [line.strip() for line in open(path) if not line.startswith("- ")]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in lines:
         raise ValueError(f"{path} does not end in BENCH PASS")
+    figures = {}
     for line in lines:
-        match = re.fullmatch(r"FIGURE mbist_cycles (\d+)", line)
+        match = re.fullmatch(r"FIGURE (mbist_cycles|bist_cycles_register) (\d+)", line)
         if match:
-            return int(match.group(1))
-    raise ValueError(f"{path} has no mbist_cycles figure")
+            figures.setdefault(match.group(1), int(match.group(2)))
+    if "mbist_cycles" not in figures:
+        raise ValueError(f"{path} has no mbist_cycles figure")
+    return figures["mbist_cycles"], figures.get("bist_cycles_register")
 
 
 def main():
@@ -59,7 +62,7 @@ def main():
 
     try:
         macros = read_macros(arguments.netlist)
-        cycles = read_cycles(arguments.bench_log)
+        cycles, register_cycles = read_cycles(arguments.bench_log)
     except (OSError, ValueError) as error:
         print(f"bist_description: {error}", file=sys.stderr)
         return 1
@@ -133,6 +136,14 @@ def main():
         f"mbist_done, {cycles * arguments.period_ns / 1000:.2f} us at {arguments.period_ns} ns. The limit is "
         f"{CYCLE_LIMIT:,} cycles.",
     ]
+    # Benches that read BIST_CYCLES give the run from the start write's
+    # access on the clk side, without the request's crossing.
+    if register_cycles is not None:
+        lines[-2:] = [
+            f"BIST_CYCLES reads {register_cycles:,} clk cycles from the start write to done,",
+            f"{register_cycles * arguments.period_ns / 1000:.2f} us at {arguments.period_ns} ns. The testbench saw "
+            f"mbist_done {cycles:,} cycles after it raised the start request. The limit is {CYCLE_LIMIT:,} cycles.",
+        ]
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
