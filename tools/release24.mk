@@ -50,16 +50,15 @@ $(R24_DIR)/equivalence-routed.done: $(R24_PNR_DIR)/final.v $(R24_EQ_INPUTS)
 	$(call r24_equivalence,$(basename $@),$<)
 	touch $@
 
-# Failure case: the placed 2.4 netlist against the 2.2 RTL must end in a
-# difference, since the reset gates at the outputs and the control port's
-# cfg_clk copy of the clk reset are new.
-$(R24_DIR)/equivalence-bad/different: $(R24_PNR_DIR)/9_detail_place.v $(R24_EQ_INPUTS) $(R22_SYNTH_NETLIST)
+# Failure case: the placed netlist with the LTC bank 0 gate's clock input
+# tied low must end in a difference, as for 2.2 and 2.3.
+$(R24_DIR)/equivalence-bad/different: $(R24_PNR_DIR)/9_detail_place.v $(R24_EQ_INPUTS) checks/gating.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence \
-	    EQ_DIR=$(@D)/job EQ_NETLIST=$< RTL_FILES="$(R22_RTL_FILES)" SYNTH_DIR=$(R22_SYNTH_DIR) \
-	    -o $(R22_SYNTH_NETLIST) -o $< > $(@D)/job.log 2>&1; then \
-	    echo "equivalence failure case: the 2.4 netlist passed against the 2.2 RTL" >&2; exit 1; fi
+	$(PYTHON3) checks/gating.py plant --netlist $< --out $(@D)/bad.v --macro u_ltc.u_bank0 --fault stopped
+	if cmp -s $< $(@D)/bad.v; then echo "equivalence failure case: no macro clock gate to stop" >&2; exit 1; fi
+	if $(call r24_equivalence,$(@D)/job,$(@D)/bad.v) > $(@D)/job.log 2>&1; then \
+	    echo "equivalence failure case: the changed netlist passed" >&2; exit 1; fi
 	grep -m 1 'Verdict: NOT-EQUIVALENT' $(@D)/job/run.log
 	touch $@
 
