@@ -86,6 +86,11 @@ foreach {check side groups} [list setup max $setup_paths hold min $hold_paths] {
     foreach candidate [find_timing_paths -path_delay $side {*}$arguments -group_path_count 1000 -endpoint_path_count 1] {
       set launch  [get_property $candidate startpoint_clock]
       set capture [get_property $candidate endpoint_clock]
+      # A path from rst_n, which has no input delay, has no launch clock.
+      # Its set_max_delay bound is reported by the reset checks instead.
+      if {$launch eq "NULL"} {
+        continue
+      }
       if {$launch ne "" && $capture ne "" && [get_full_name $launch] ne [get_full_name $capture]} {
         continue
       }

@@ -46,8 +46,12 @@ r24-signoff: r24-layout $(R24_SYNTH_NETLIST) $(R24_SRC)/applied
 	$(SIGNOFF) run $(R24_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(R24_CONFIG) --only power,ir -D power_mode=mbist -D power_workload=test=mbist,period_ns=1.000 \
 	    --out build/signoff-24-mbist-ir -j $(THREADS)
+	$(MAKE) r24-critical-paths r24-checks
+
+.PHONY: r24-critical-paths
+
+r24-critical-paths:
 	$(R24_SUBMAKE) critical-paths SIGNOFF_RUN=$(R24_SIGNOFF_RUN) CRITICAL_THREADS=$(THREADS)
-	$(MAKE) r24-checks
 
 # The 2.0, 2.1 and 2.3 check rules read the 2.4 folders
 R24_AS_20 = R20_PNR_DIR=$(R24_PNR_DIR) R20_CHECKS_DIR=$(R24_DIR)/checks R20_CHECKS_WORK=$(R24_DIR)/checks-work \
