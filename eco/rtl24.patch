@@ -21,7 +21,7 @@
 +    logic bist_done_out;
 +    logic bist_fail;
 +
-+    itp_reset_sync u_port_reset_sync (
++    itp_port_reset u_port_reset_sync (
 +        .clk         (clk),
 +        .test_mode   (test_mode),
 +        .reset_in_n  (rst_n),
@@ -154,3 +154,50 @@
  
      // A clk reset with the request outstanding ends the handshake with read
      // data 0, because the clk side then holds its reset state and never
+--- /dev/null
++++ b/rtl/itp_port_reset.sv
+@@ -0,0 +1,44 @@
++// ==============================================================================
++// itp_port_reset.sv
++// Port reset synchronizer with a cell-built test bypass
++// ==============================================================================
++
++module itp_port_reset (
++    input  logic clk,
++    input  logic test_mode,
++    input  logic reset_in_n,
++    output logic reset_out_n
++);
++
++    logic meta_q;
++    logic stable_q;
++    logic function_select;
++
++    always_ff @(posedge clk or negedge reset_in_n) begin
++        if (!reset_in_n) begin
++            meta_q   <= 1'b0;
++            stable_q <= 1'b0;
++        end else begin
++            meta_q   <= 1'b1;
++            stable_q <= meta_q;
++        end
++    end
++
++    // The bypass is an AO22 with an inverted select, as in the test clock
++    // mux. Built from logic, it can take a form in which rst_n still reaches
++    // the gated outputs with test_mode held at 0, which the timing views then
++    // show as arcs from rst_n.
++    INVx1_ASAP7_75t_R u_select_inverter (
++        .A (test_mode),
++        .Y (function_select)
++    );
++
++    AO22x2_ASAP7_75t_R u_bypass (
++        .A1 (reset_in_n),
++        .A2 (test_mode),
++        .B1 (stable_q),
++        .B2 (function_select),
++        .Y  (reset_out_n)
++    );
++
++endmodule

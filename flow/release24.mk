@@ -9,10 +9,11 @@
 R24_CONFIG      := signoff/itp_24.toml
 R24_SIGNOFF_RUN := build/signoff/itp-2.4
 R24_HANDOFF_DIR := build/handoff-2.4
+R24_SETTINGS    ?= flow/settings_24.tcl
 R24_SUBMAKE      = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
                    PNR_DIR=$(R24_PNR_DIR) PNR_NETLIST=$(R24_SYNTH_NETLIST) \
                    PNR_SDC_FUNC=$(R24_SDC_FUNC) PNR_SDC_MBIST=$(R24_SDC_MBIST) PNR_SDC_SHIFT=$(R24_SDC_SHIFT) \
-                   PNR_SDC_SOURCED="$(R24_SDCS)" PNR_VARIANT_SETTINGS=flow/settings_23.tcl \
+                   PNR_SDC_SOURCED="$(R24_SDCS)" PNR_VARIANT_SETTINGS=$(R24_SETTINGS) \
                    PNR_PINS_TCL=flow/pins_slot.tcl PNR_PINS_DEPS=$(R23_PIN_FILE) \
                    PNR_MACROS_TCL=flow/macros_20.tcl PNR_CTS_TCL=flow/cts_22.tcl PNR_PLACE_START=6_spares \
                    PNR_TRIM_TCL=flow/lead_trim_22.tcl PNR_FINISH_FROM=16_eco_setup \
