@@ -12,7 +12,7 @@ R24_DESIGN  := design24.json
 R24_PATCHES := $(R22_PATCHES) eco/rtl24.patch $(wildcard eco/bench24.patch)
 
 R24_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R24_DESIGN)"))["files"]))' 2>/dev/null)
-R24_SIM_FILES  = $(addprefix $(R24_SRC)/,$(SIM_MODELS) $(RTL_FILES) model/itp_model.sv tb/itp_tb.sv)
+R24_SIM_FILES  = $(addprefix $(R24_SRC)/,$(SIM_MODELS)) $(R24_RTL_FILES) $(addprefix $(R24_SRC)/,model/itp_model.sv tb/itp_tb.sv)
 
 .PHONY: r24-sources r24-bench r24-bench-on-2.2
 

@@ -68,8 +68,10 @@ R24_AS_23 = R23_DIR=$(R24_DIR) R22_SYNTH_NETLIST=$(R24_SYNTH_NETLIST) \
 
 # The gating bench runs on the 2.4 RTL and a 2.4 netlist in folders of its
 # own. Its failure cases plant their faults in the macro gates of the 2.2
-# RTL, which 2.4 keeps unchanged.
-R24_GATING = R22_GATING_DIR=$(R24_DIR)/gating R22_GATING_SRC=$(R24_SRC)
+# RTL, which 2.4 keeps unchanged, so only the passing runs take the 2.4
+# file list.
+R24_GATING     = R22_GATING_DIR=$(R24_DIR)/gating R22_GATING_SRC=$(R24_SRC)
+R24_GATING_RTL = R22_RTL_FILES="$(R24_RTL_FILES)"
 
 r24-placed-checks: $(R24_PNR_DIR)/9_detail_place.def
 	$(MAKE) r20-project-checks $(R24_AS_20)
@@ -93,7 +95,9 @@ r24-checks: r24-layout
 	$(MAKE) scan-shift-check slvt-check bist-paths-check \
 	    CHECK_NETLIST=$(R24_PNR_DIR)/final.v CHECK_CHAINS=$(R24_PNR_DIR)/scan_chains.tsv \
 	    CHECKS_DIR=$(R24_DIR)/checks SCAN_SHIFT_DIR=$(R24_DIR)/checks/scan_shift
-	$(MAKE) r22-gating r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_PNR_DIR)/final.v \
+	$(MAKE) r22-gating $(R24_GATING) $(R24_GATING_RTL) R22_GATING_NETLIST=$(R24_PNR_DIR)/final.v \
+	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
+	$(MAKE) r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_PNR_DIR)/final.v \
 	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
 	$(MAKE) r24-reset-ports r24-reset-ports-fail
 
@@ -179,7 +183,8 @@ r24-ci: $(R24_SYNTH_NETLIST) $(R24_SRC)/applied
 	$(MAKE) r24-placed-checks r24-placed-checks-fail
 	$(SIGNOFF) run $(R24_CONFIG) --early $(R24_PNR_DIR)/9_detail_place.def --out build/signoff-24-early -j $(THREADS)
 	$(MAKE) r24-equivalence-placed
-	$(MAKE) r22-gating r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_SYNTH_NETLIST)
+	$(MAKE) r22-gating $(R24_GATING) $(R24_GATING_RTL) R22_GATING_NETLIST=$(R24_SYNTH_NETLIST)
+	$(MAKE) r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_SYNTH_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Picture
