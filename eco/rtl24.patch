@@ -156,10 +156,10 @@
      // data 0, because the clk side then holds its reset state and never
 --- /dev/null
 +++ b/rtl/itp_port_reset.sv
-@@ -0,0 +1,44 @@
+@@ -0,0 +1,31 @@
 +// ==============================================================================
 +// itp_port_reset.sv
-+// Port reset synchronizer with a cell-built test bypass
++// Port reset synchronizer, held released in test mode
 +// ==============================================================================
 +
 +module itp_port_reset (
@@ -171,7 +171,6 @@
 +
 +    logic meta_q;
 +    logic stable_q;
-+    logic function_select;
 +
 +    always_ff @(posedge clk or negedge reset_in_n) begin
 +        if (!reset_in_n) begin
@@ -183,21 +182,9 @@
 +        end
 +    end
 +
-+    // The bypass is an AO22 with an inverted select, as in the test clock
-+    // mux. Built from logic, it can take a form in which rst_n still reaches
-+    // the gated outputs with test_mode held at 0, which the timing views then
-+    // show as arcs from rst_n.
-+    INVx1_ASAP7_75t_R u_select_inverter (
-+        .A (test_mode),
-+        .Y (function_select)
-+    );
-+
-+    AO22x2_ASAP7_75t_R u_bypass (
-+        .A1 (reset_in_n),
-+        .A2 (test_mode),
-+        .B1 (stable_q),
-+        .B2 (function_select),
-+        .Y  (reset_out_n)
-+    );
++    // In test mode the port reset is held released rather than taken from
++    // the pin, so that the outputs show their registers in capture and rst_n
++    // has no timing arc to them in any mode.
++    assign reset_out_n = stable_q | test_mode;
 +
 +endmodule
