@@ -92,9 +92,10 @@ The faults of the first review are listed below.
      - serious
      - Request, address and write data are registered in ``cfg_clk`` flops
        before they cross, read data returns through a ``cfg_clk`` register,
-       the clk reset state is synchronized into ``cfg_clk`` so that nothing is
-       accepted during either reset, and each side's handshake state is reset
-       only by its own reset (7.1, 7.2).
+       the clk reset closes acceptance on the ``cfg_clk`` side (from release
+       2.4 at the second ``cfg_clk`` edge after ``rst_n`` is asserted,
+       section 9), and each side's handshake state is reset only by its own
+       reset (7.1, 7.2).
      - control-port model, reset_clk and reset_cfg runs (each reset alone in
        mid-traffic, an access in the first cycle after)
    * - ``shift`` held ``scan_en`` at 1 and the functional modes held
@@ -526,3 +527,49 @@ The faults below were found, and each was fixed in the plan.
      - The figures are taken from the sign-off timing of R15 (12.5), and
        the goal is given as 14.9% below 2.1 (12.1).
      - sign-off timing report of 2.2
+
+9 Faults Found in Released Designs
+==================================
+
+The fault below was found in the RTL of releases 1.0 to 2.3 after their
+hand-off, by simulation of the cases given. Release 2.4 fixes it.
+
+.. list-table:: Faults found in released designs
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - With a lookup and a retire record offered in every cycle, ``rst_n``
+       falls in the middle of a clk cycle. ``lu_req_ready``, ``rt_ready`` and
+       ``lu_rsp_valid`` stay high up to the next clk edge, so the pins show a
+       lookup and a record taken and a response returned at an edge where
+       the reset then drops them, and a fetch unit that pairs responses
+       with lookups counts one response that never comes. ``mbist_done``
+       and ``mbist_fail`` likewise keep their values. The cause is that
+       these outputs are registers with a synchronous reset.
+     - serious
+     - A second synchronizer of ``rst_n``, the port reset, gates the five
+       outputs after their registers, one gate before each pin (3.1, 5.1,
+       9). The fall reaches ``rt_ready``, ``mbist_done`` and ``mbist_fail``
+       415 to 435 ps after the pin at SS, 25 to 45 ps more than one clk
+       period less their output budget, which stays open.
+     - reset_clk run (``rst_n`` at several points of a cycle with traffic
+       in every cycle, and after BIST runs), the faults check of the 2.4
+       configuration, ``make r24-reset-ports``
+   * - ``rst_n`` falls and the master raises a CONTROL write at the next
+       ``cfg_clk`` edge. The port accepts it, because the clk reset state
+       reaches ``cfg_clk`` through a register set at the first clk edge of
+       the reset and a two-flop synchronizer, and ends it about four
+       ``cfg_clk`` cycles into the reset with ``cfg_ack`` and data 0. The
+       write is lost, at every clock ratio from 2 to 50.
+     - serious
+     - The port reset clears a ``cfg_clk`` reset synchronizer, whose output
+       is registered once more and closes acceptance from the second
+       ``cfg_clk`` edge after the assertion. A request first sampled there
+       or later is taken once the clk domain has left reset (7.1).
+     - reset_clk run (CONTROL write raised at the first ``cfg_clk`` edge
+       after the assertion, at several delays), the faults check of the
+       2.4 configuration

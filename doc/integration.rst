@@ -125,8 +125,22 @@ block's constraints.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a synchronizer in their own domain. ``rst_n`` must stay asserted
-for at least three ``cfg_clk`` cycles. Each reset can be applied alone and
-in mid-traffic, as the reset_clk and reset_cfg runs of the testbench do.
+for at least three ``cfg_clk`` cycles and ``cfg_rst_n`` for at least one
+``cfg_clk`` cycle. Each reset can be applied alone and in mid-traffic, as
+the reset_clk and reset_cfg runs of the testbench do.
+
+The assertion of ``rst_n`` takes ``lu_req_ready``, ``rt_ready`` and
+``lu_rsp_valid`` low, and ``mbist_done`` and ``mbist_fail`` to 0, without
+waiting for a ``clk`` edge. A second synchronizer of ``rst_n``, the port
+reset, gates these five outputs after their registers, so no lookup or
+retire record is taken and no response is returned at the ``clk`` edge that
+follows the assertion, wherever in the cycle it falls. In test mode the port
+reset is held released. The control port takes no request that it first
+samples at the second ``cfg_clk`` edge after the assertion or later. The
+master holds such a request, and it is performed once the clk domain has
+left reset. Releases 1.0 to 2.3 keep the five outputs until the next ``clk``
+edge and take a control request for two to three ``cfg_clk`` cycles after
+the assertion (section 17).
 
 After ``rst_n`` rises in functional mode a clear engine writes zeros to
 every table row for 256 cycles. ``lu_req_ready`` and ``rt_ready`` stay low
@@ -172,8 +186,8 @@ shift simulation on the routed netlist passes 644 bits through every chain.
 
 BIST runs with ``mbist_mode`` high, which blocks lookups, retire records,
 cancels and redirects. A write of 1 to BIST_CONTROL starts March C- on all
-16 macros at once. The run takes 2,571 cycles of ``clk``. ``mbist_done``
-rises at its end and ``mbist_fail`` is the OR of the 16 fail flags. Each
+16 macros at once. The run takes 2,564 cycles of ``clk`` from the start
+write to done, as BIST_CYCLES reads. ``mbist_done`` rises at its end and ``mbist_fail`` is the OR of the 16 fail flags. Each
 macro's fail flag and first failing row are read from BIST_RESULT_n
 (0x010 + n) through the control port, and BIST_STATUS holds all 16 flags
 (interface specification, sections 8 and 10). The mbist and mbist_fault
@@ -271,7 +285,7 @@ keeps the same time outside the block and the block's share of it is
 111 ps shorter. The SDCs of 1.2 are ``constraints/itp12_func.sdc``,
 ``itp12_mbist.sdc`` and ``itp12_shift.sdc``; the bounds of the control port
 crossings, the scan hops and the reset wires are one clk period, 1.000 ns.
-The BIST takes the same 2,571 cycles of ``clk`` as in 1.1.
+The BIST run length of section 8 is unchanged.
 
 The grade was made as a timing ECO on the routed 1.1 database: cells
 changed threshold voltage in place, were sized and buffered, and the clock
@@ -573,3 +587,56 @@ The chains are stitched by location on the new placement, as for 2.2, and
 the first and last flop of each chain is a clk flop, so every scan pin is
 timed on clk like any other clk port. Test patterns made for 2.1 or 2.2
 must be made again for 2.3, from the STIL description of the hand-off.
+
+17 Release 2.4
+==============
+
+Release 2.4 is release 2.3 with the ports closed by the assertion of
+``rst_n`` (section 6). It keeps the slot, the outline, the supply pins, the
+abstract and all 542 signal pins of 2.0, 2.1 and 2.3, and the port budgets,
+SDC clocks and figures of section 13, so a top level built for that slot
+takes 2.4 without a change of floorplan, routing to the pins or supply.
+What differs from 2.3 is below, with the figures of run record R22.
+
+.. table:: Release 2.4 against 2.3
+
+   ============================ ====================================================
+   Item                         2.4
+   ============================ ====================================================
+   Reset at the ports           ``lu_req_ready``, ``rt_ready`` and ``lu_rsp_valid``
+                                low, and ``mbist_done`` and ``mbist_fail`` 0, from
+                                the assertion of ``rst_n``
+   Control port in a clk reset  no request taken that is first sampled at the
+                                second ``cfg_clk`` edge after ``rst_n`` falls or
+                                later; such a request is performed after the reset
+   Reset synchronizers          four, eight flops: ``u_clk_reset_sync``,
+                                ``u_cfg_reset_sync``, the port reset
+                                ``u_port_reset_sync`` and its ``cfg_clk`` copy
+                                ``u_clk_reset_cfg_sync``
+   Scan chains                  9,274 flops with the new ``cfg_clk`` flop
+                                ``u_cfg_port.clk_up_q``, stitched anew, and no
+                                chain starts or ends on a ``cfg_clk`` flop
+   Constraints                  ``constraints/itp24_func.sdc``,
+                                ``itp24_mbist.sdc`` and ``itp24_shift.sdc``
+   Layout                       new, from the 2.4 netlist
+   ============================ ====================================================
+
+The five outputs are each one gate after their register, as section 2 of
+the interface specification allows, and the gate's other input is the port
+reset. Through the port reset's asynchronous clear, the fall of ``rst_n``
+reaches ``lu_req_ready`` and ``lu_rsp_valid`` 433 and 481 ps after the pin
+at SS, within the 500 ps that one clk period leaves beside their output
+budget, and ``rt_ready``, ``mbist_done`` and ``mbist_fail`` 415 to 435 ps
+after it, 25 to 45 ps more than the 390 ps left beside theirs (run record
+R22). A top level that needs these three closed in the cycle of the fall
+must assert ``rst_n`` at least 435 ps before the end of the block's share of
+that cycle. The constraints add one bound: the port reset's register
+to the ``cfg_clk`` copy's clears, one clk period with no hold relation, as
+for the other wires of the crossing. The power on the functional workload
+is 83.50 mW (2.3: 82.87 mW), setup keeps +40.5 ps at SS and hold +10.1 ps
+at FF (run record R22).
+
+Against 2.3 the top level must take the new timing views, netlist, GDS,
+test patterns and power figures. Test patterns must be made again from the
+STIL description of the hand-off, since the chains are stitched anew.
+Releases 1.0 to 2.3 keep the fault of section 6 and are not changed.

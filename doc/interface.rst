@@ -628,9 +628,11 @@ reset, which clears the tables again.
 11 Test Mode
 ============
 
-With ``test_mode`` high, the reset synchronizers are bypassed from the pins
-and the ``cfg_clk`` flops are clocked from ``clk`` through a test clock mux,
-so all 16 scan chains run on ``clk``. ``scan_en`` shifts the chains and
-enables every clock gate. ``scan_in[i]`` feeds chain i and ``scan_out[i]``
-ends it. The chain lengths and inversions are given with the layout's scan
-description. ``scan_out`` has no meaning outside test mode.
+With ``test_mode`` high, the reset synchronizers are bypassed from the pins,
+and the outputs of section 9 follow their registers, so ``rst_n`` takes them
+low only at a ``clk`` edge. The ``cfg_clk`` flops are clocked from ``clk``
+through a test clock mux, so all 16 scan chains run on ``clk``. ``scan_en``
+shifts the chains and enables every clock gate. ``scan_in[i]`` feeds chain i
+and ``scan_out[i]`` ends it. The chain lengths and inversions are given with
+the layout's scan description. ``scan_out`` has no meaning outside test
+mode.

@@ -321,8 +321,18 @@ bypassed from the pins. What each reset clears is below.
    cfg_rst_n cfg_clk  the cfg_clk side of the control port handshake only
    ========= ======== ==========================================================
 
-The clk domain's reset state reaches ``cfg_clk`` through a synchronizer, so no
-control request is accepted while either domain is in reset.
+The registers behind ``lu_req_ready``, ``lu_rsp_valid``, ``rt_ready``,
+``mbist_done`` and ``mbist_fail`` take the reset at the next clk edge, so from
+release 2.4 a second synchronizer of ``rst_n``, the port reset, gates these
+outputs after their registers and takes them low as soon as ``rst_n`` is
+asserted. The port reset also clears a ``cfg_clk`` reset synchronizer, whose
+output is registered once more and closes the control port from the second
+``cfg_clk`` edge after the assertion. In test mode the port reset is held
+released, so the outputs show their registers in capture. The clk domain's reset state still
+crosses through ``itp_sync``, so a request from before the reset is never
+performed after it. Releases 1.0 to 2.3 close the control port only through
+that reset state, two to three ``cfg_clk`` cycles after the assertion
+(integration notes, section 6).
 
 6 Design for Test
 =================

@@ -7,7 +7,59 @@
 Tamalpais-ITP Release History
 =============================
 
-1 Release 2.3
+1 Release 2.4
+=============
+
+Release 2.4 is release 2.3 with the ports closed at the assertion of
+``rst_n``. In releases 1.0 to 2.3, ``lu_req_ready``, ``rt_ready`` and
+``lu_rsp_valid`` stay high, and ``mbist_done`` and ``mbist_fail`` keep their
+values, from the fall of ``rst_n`` up to the next clk edge, so the pins can
+show a lookup and a record taken and a response returned at an edge where
+the reset drops them. Their control port also takes a request raised in the
+first two to three ``cfg_clk`` cycles of a clk reset and ends it with data
+0, which loses a write. Releases 1.0 to 2.3 keep both faults (design
+review, section 9) and are not changed.
+
+The RTL change is ``eco/rtl24.patch`` on top of the 2.2 patches, built into
+``build/r24/src``. A second synchronizer of ``rst_n``, the port reset
+(``itp_port_reset``), gates the five outputs at the top level, and the
+logic inside keeps the ungated signals. In test mode the port reset is held
+released. The port reset clears a ``cfg_clk`` reset synchronizer, whose
+output is registered once more and closes the control port from the second
+``cfg_clk`` edge after the assertion. The testbench change
+``eco/bench24.patch`` adds cases to the reset_clk run that fail on the 2.2
+RTL, and the mbist run prints BIST_CYCLES. The layout (``make r24-layout``)
+is the 2.3 flow with the 2.4 netlist and constraints
+(``constraints/itp24_*.sdc``), the 2.0 slot pins, a tree stage that takes
+macro clock gates down to 45 ps of estimated enable slack
+(``flow/settings_24.tcl``), and the 2.2 setup stage last, which found
+nothing to mend. The configuration ``signoff/itp_24.toml`` includes the
+locked 2.2 limits, keeps the ``frozen`` comparison with the routed 2.0 DEF,
+and plants the 2.3 behaviour of ``lu_req_ready`` and of the control port,
+each of which the reset_clk run must catch.
+
+.. table:: Runs of release 2.4
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R21   e7e104a ``make r24-signoff``,         ``SIGNOFF PASS itp-2.4: 30 passed``,
+                 with ``--record``             three project checks failed
+   R22   5baa477 ``make r24-signoff``,         ``SIGNOFF PASS itp-2.4: 30 passed``
+                 with ``--record``
+   ===== ======= ============================= ===================================
+
+R21 was the layout of an earlier RTL and tree setting. Its SRAM lead, BIST
+path and view checks failed, and run record R21, section 3, gives why. R22
+gave setup +40.5 ps at SS, hold +10.1 ps at FF, ``power_mw`` 83.50 mW on the
+functional workload (2.3: 82.87 mW), a static drop of 0.81%, 32,959 placed
+cells from 27,987 at synthesis, and port registers within 9.0 ps of the
+mean clock. The mutant draw caught 29 of 30 and 19 of 20, and both planted
+faults failed the reset_clk run. The abstract equals 2.0's, and the nine
+views read back with every arc met at 1.000 ns, each arc relating to its
+pin's clock.
+
+2 Release 2.3
 =============
 
 Release 2.3 is the 2.2 netlist laid out again on the pins of 2.0, so that
@@ -45,12 +97,12 @@ an SLVT share of 4.87%, port registers within 7.2 ps of the mean clock and
 SRAM leads of 32.7 to 39.6 ps at FF and at most 54.8 ps at SS behind the
 gates. Every pin equals 2.0's in the project's pin check and in the
 sign-off's ``frozen`` check, and the nine views read back with every arc
-met at 1.000 ns (run record R19).R20 signed off all seven
+met at 1.000 ns (run record R19). R20 signed off all seven
 releases on one clean checkout with every routed DEF at the MD5 of its
 record. The 2.3 release run, its hand-off with the abstract comparison and
 DRC seeds 4 and 5 have not run (run record R20, section 3).
 
-2 Release 2.2
+3 Release 2.2
 =============
 
 Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
@@ -97,7 +149,7 @@ edges, layers and spans of 2.0, but 491 of the 544 pins moved along their
 edges, so the abstract comparison with 2.0 fails (run record R18,
 section 5).
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
@@ -153,7 +205,7 @@ integration notes, section 14, give what differs from 2.0.
    change drawn over it in white (the die's pins show in white as well),
    from the 2.1 layout of commit 47c67f4, written by ``make r21-picture``.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the release 1.1 function in a new layout for a square slot of
@@ -221,7 +273,7 @@ them back. The integration notes, section 13, give what differs from 1.x.
    The routed 2.0 layout of commit ec53986 without M8 and M9, written by
    ``make r20-picture``.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is the 1.0 GHz grade of release 1.1. ``clk`` runs at 1.000 ns in
@@ -283,7 +335,7 @@ gets in 1.2.
    The routed 1.2 layout of commit 5ee6b63 without M8 and M9, written by
    ``make r12-layout r12-picture``.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 mends the checkpoint rule. A hit is returned as a miss from 30
@@ -329,7 +381,7 @@ checks passed on the 1.1 layout. ``make handoff`` builds the 1.1 views in
 ``build/handoff-1.1``, whose abstract keeps the pins and outline of 1.0. The
 integration notes, section 11, give what integration gets in 1.1.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the layout of commit f89d51d, handed off with the views that
@@ -369,10 +421,10 @@ give what the top level needs.
    placement of every cell of it that the ECO does not remove, and release
    1.2 that of every 1.1 cell but 79 that it resized.
 
-8 Records of the Figures
+9 Records of the Figures
 ========================
 
-8.1 Runs of each release
+9.1 Runs of each release
 ------------------------
 
 The figures of release 1.0 are from run R07, ``make signoff`` on a clean
@@ -403,7 +455,7 @@ The figures of release 2.0 are from run R14, ``make r20-signoff`` with
 clean clone of 39d8244 gave the same figures. The figures of release 2.1
 are from run R15, ``make r21-signoff`` with ``--record`` on commit 82ba2c1.
 
-8.2 All five releases on one checkout
+9.2 All five releases on one checkout
 -------------------------------------
 
 Run R16 signed off all five releases on one clean checkout of commit
@@ -425,12 +477,12 @@ commits that follow add the 2.2 sources and scripts, and the layout's
 lead-trim step takes its script from a variable whose default is
 ``flow/lead_trim.tcl``.
 
-8.3 Testbench and critical paths
+9.3 Testbench and critical paths
 --------------------------------
 
 The mutant draw and the coverage of the testbench in each sign-off run are
 below. The eight hand-made mutants of the 2.1 logic are counted apart
-(section 3).
+(section 4).
 
 .. table:: Mutants caught and coverage
 
@@ -442,11 +494,12 @@ below. The eight hand-made mutants of the 2.1 logic are counted apart
    1.2     R10    29 of 30         19 of 20         100%   99.6%
    2.0     R14    29 of 30         19 of 20         100%   99.6%
    2.1     R15    29 of 30         19 of 20         100%   99.6%
+   2.4     R22    29 of 30         19 of 20         100%   99.6%
    ======= ====== ================ ================ ====== ========
 
 The worst paths of the three known risks and of the retire inputs keep the
 slack below at SS, from ``make critical-paths`` on each sign-off run. The
-clock of 1.2, 2.0 and 2.1 is 1.000 ns.
+clock of 1.2, 2.0, 2.1 and 2.4 is 1.000 ns.
 
 .. table:: Slack of the named paths at SS (ps)
 
@@ -458,10 +511,11 @@ clock of 1.2, 2.0 and 2.1 is 1.000 ns.
    1.2     R10    +22.1               +18.6        +46.2              +8.3
    2.0     R14    +89.6               +216.1       +153.3             +40.4
    2.1     R15    +89.6               +125.2       +153.3             +40.9
+   2.4     R22    +80.1               +142.6       +202.4             +40.5
    ======= ====== =================== ============ ================== =============
 
-9 Open Items of Earlier Releases
-================================
+10 Open Items of Earlier Releases
+=================================
 
 The open items of release 2.1 are listed below.
 

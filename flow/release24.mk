@@ -99,7 +99,8 @@ r24-checks: r24-layout
 	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
 	$(MAKE) r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_PNR_DIR)/final.v \
 	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
-	$(MAKE) r24-reset-ports r24-reset-ports-fail
+	$(MAKE) r24-reset-ports-fail
+	$(MAKE) r24-reset-ports
 
 # The assertion of rst_n to the five reset-closed outputs on the sign-off
 # inputs, at SS in func and mbist. The failure case asks every output for

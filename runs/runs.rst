@@ -37,6 +37,8 @@ area is the standard-cell area.
    R18   097805e  release, all 6   +18.0     0      +8.5      1 tr.    0     5,963
    R19   c9e3191  GDS, sign-off    +32.6     0      +9.4      1 tr.    0     6,007
    R20   65930e5  sign-off, all 7  +32.6     0      +9.4      1 tr.    0     6,007
+   R21   e7e104a  GDS, sign-off    +48.4     0      +11.4     n/a      0     5,968
+   R22   5baa477  GDS, sign-off    +40.5     0      +10.1     1 tr.    0     6,019
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -61,7 +63,10 @@ the 2.2 figures, and the other five releases matched their records. R19 is
 release 2.3, the 2.2 netlist laid out again on the pins of 2.0. R20 is
 ``make signoff`` of all seven releases on one clean checkout without the
 2.3 release run; its row gives the 2.3 figures, and the other six releases
-matched their records.
+matched their records. R21 and R22 are release 2.4, the ports closed by the
+assertion of ``rst_n``. R21 signed off an earlier RTL and tree setting whose
+layout failed three project checks, and its global route overflow was not
+kept. R22 is the signed-off 2.4 layout.
 
 Records:
 
@@ -85,10 +90,12 @@ Records:
 - `r18_signoff_six.rst`: sign-off of all six releases on one clean checkout, the 2.2 release run, DRC draws, views and CI of 2.2
 - `r19_slot_pins.rst`: release 2.3 on the 2.0 slot pins: pins, chain ends, sign-off against 2.2, leads of router and sign-off on three layouts, views
 - `r20_signoff_seven.rst`: sign-off of all seven releases on one clean checkout, and what of 2.3 has not run
+- `r21_reset_ports.rst`: release 2.4, the ports closed by the assertion of `rst_n`: the four RTL versions, the testbench cases, the first layout (R21) and the signed-off layout (R22), views and the BIST run length
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and
 of release 2.0 in R14 (rows ``itp-2.0``), of release 2.1 in R15 (rows
-``itp-2.1``) and of release 2.2 in R17 (rows ``itp-2.2``), written by
-``signoff run --record``. R09 and R10 rewrote the older rows
+``itp-2.1``), of release 2.2 in R17 (rows ``itp-2.2``), of release 2.3 in
+R19 (rows ``itp-2.3``) and of release 2.4 in R22 (rows ``itp-2.4``, first
+written by R21), written by ``signoff run --record``. R09 and R10 rewrote the older rows
 with the same values.

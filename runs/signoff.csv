@@ -131,16 +131,16 @@ itp-2.4,bench_lookup_stall_cycles,0
 itp-2.4,bench_mbist_cycles,2571
 itp-2.4,bench_redirect_restore_cycles,1
 itp-2.4,bench_update_rate_pct,50
-itp-2.4,cell_area_um2,5967.7
+itp-2.4,cell_area_um2,6019.34
 itp-2.4,core_area_um2,22052.2
 itp-2.4,die_area_um2,22698.4
-itp-2.4,excepted_endpoints,2130
+itp-2.4,excepted_endpoints,2026
 itp-2.4,exceptions,20
-itp-2.4,hold_slack_ns,0.01135
+itp-2.4,hold_slack_ns,0.010075
 itp-2.4,max_delays_ns,1
 itp-2.4,period_ns,1
-itp-2.4,power_mw,82.8127
-itp-2.4,setup_slack_ns,0.048389
-itp-2.4,synth_cells,28121
-itp-2.4,timed_endpoints,71985
-itp-2.4,wire_length_um,272787
+itp-2.4,power_mw,83.4959
+itp-2.4,setup_slack_ns,0.040476
+itp-2.4,synth_cells,27987
+itp-2.4,timed_endpoints,71977
+itp-2.4,wire_length_um,274350
