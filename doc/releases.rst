@@ -47,6 +47,8 @@ each of which the reset_clk run must catch.
                  with ``--record``             three project checks failed
    R22   5baa477 ``make r24-signoff``,         ``SIGNOFF PASS itp-2.4: 30 passed``
                  with ``--record``
+   R22   8944baf ``signoff run`` with          ``SIGNOFF PASS itp-2.4: 31 passed``,
+                 ``--release``                 record 21 of 21
    ===== ======= ============================= ===================================
 
 R21 was the layout of an earlier RTL and tree setting. Its SRAM lead, BIST

@@ -213,17 +213,27 @@ cycles after the bench raised the start request; the 1.0 and 1.1 copies ran
 at 1.111 ns, the others at 1.000 ns. The BIST controller is the same in
 every release.
 
-6 CI
+6 Release run
+=============
+
+``signoff run signoff/itp_24.toml --release --out build/signoff-24-release
+-j 6`` ran on the R22 layout at commit 8944baf, whose sign-off inputs are
+those of 5baa477, and ended::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itp-2.4: 31 passed; not applicable: antenna, rebuilt, levels
+
+7 CI
 ====
 
 ``.ci/run`` passed on a clean clone of 5baa477 with an empty environment in
 1,375 s (22 min 55 s), beside the R22 sign-off and hand-off.
 
-7 Not checked
+8 Not checked
 =============
 
 Only the default DRC draw ran on the 2.4 layout. The two surviving mutants
 of the sign-off draw (``redirect_gap == 2`` in ``itp_history.sv`` and the
 reset value of ``u_ltc.head_wait_q``) have no new test. All twelve runs
 of the 2.4 bench passed on the final RTL in both simulators. The release
-run of section 8 is the only run of ``--release`` on 2.4.
+run of section 6 is the only run of ``--release`` on 2.4.

@@ -149,8 +149,8 @@ registers within 10.7 ps, SRAM leads of 36.8 to 43.9 ps at FF and at most
 55.6 ps at SS) and 2.2 to 2.4 meet behind their gates. 2.2 meets the power
 goal of 95.0 mW with 83.06 mW (R17), 2.3 with 82.87 mW (R19) and 2.4 with
 83.50 mW (R22). The
-release runs of 2.0, 2.1 and 2.2 ended with nothing open (R14, R16, R18),
-and `tb/pending` is empty.
+release runs of 2.0, 2.1, 2.2 and 2.4 passed with nothing on the pending
+list (R14, R16, R18, R22), and `tb/pending` is empty.
 
 ## Building and testing
 
