@@ -42,6 +42,7 @@ include eco/release12.mk
 include eco/release21.mk
 include eco/release22.mk
 include eco/release24.mk
+include eco/release25.mk
 include tools/release20.mk
 include flow/release20.mk
 include tools/release21.mk
@@ -50,8 +51,10 @@ include tools/release22.mk
 include flow/release22.mk
 include tools/release23.mk
 include tools/release24.mk
+include tools/release25.mk
 include flow/release23.mk
 include flow/release24.mk
+include flow/release25.mk
 include checks/release21.mk
 include tools/checks_sim21.mk
 include checks/release22.mk
@@ -81,7 +84,9 @@ early: $(PLACED_DEF)
 # from the routed database of the one before, and so do 2.0 and 2.1, while
 # 2.2 is a layout of its own. 2.3 and 2.4 are laid out on their own too,
 # but their sign-off compares their pins with the routed 2.0 DEF, so 2.3
-# follows both the 2.0 and the 2.2 sign-off, and 2.4 the 2.0 sign-off. The steps run three at a time, each with
+# follows both the 2.0 and the 2.2 sign-off, and 2.4 the 2.0 sign-off. 2.5
+# follows the 2.4 sign-off, whose layout is its reset edge check's failure
+# case. The steps run three at a time, each with
 # its own thread count, after the sources and settings that they read. The
 # clock figures' failure case of 2.0 reads the 1.2 sign-off run, so it
 # comes last. SIGNOFF_FLAGS=--record refreshes runs/signoff.csv.
@@ -89,11 +94,11 @@ SIGNOFF_THREADS_1X ?= 8
 SIGNOFF_THREADS_2X ?= 4
 SIGNOFF_THREADS_22 ?= 4
 
-.PHONY: signoff-1x signoff-20 signoff-21 signoff-22 signoff-23 signoff-24 signoff-10
+.PHONY: signoff-1x signoff-20 signoff-21 signoff-22 signoff-23 signoff-24 signoff-25 signoff-10
 
 signoff:
-	$(MAKE) $(ECO_SRC)/applied $(R21_SRC)/applied $(R22_SRC)/applied $(R24_SRC)/applied $(SYNTH_DIR)/settings.txt
-	$(MAKE) -j 3 signoff-1x signoff-21 signoff-23 signoff-24
+	$(MAKE) $(ECO_SRC)/applied $(R21_SRC)/applied $(R22_SRC)/applied $(R24_SRC)/applied $(R25_SRC)/applied $(SYNTH_DIR)/settings.txt
+	$(MAKE) -j 3 signoff-1x signoff-21 signoff-23 signoff-25
 	$(MAKE) r20-clock-figures-fail
 
 signoff-1x:
@@ -116,6 +121,9 @@ signoff-23: signoff-20 signoff-22
 signoff-24: signoff-20
 	$(MAKE) r24-signoff THREADS=$(SIGNOFF_THREADS_22)
 
+signoff-25: signoff-24
+	$(MAKE) r25-signoff THREADS=$(SIGNOFF_THREADS_22)
+
 # Release 1.0: the layout and the GDS are rebuilt first, then the
 # configuration reads the files that [files] names, the named critical paths
 # are reported from its timing inputs, and the project's own checks run on
@@ -134,10 +142,10 @@ signoff-10: $(SYNTH_NETLIST) $(PNR_DIR)/final.def $(PNR_DIR)/final.gds route-rep
 
 # Views of the routed block for the top level, in build/handoff, with the
 # read-back of the abstract and each Liberty view in a top session. Views of
-# release 1.0 go to build/handoff, then those of releases 1.1 to 2.4 to
+# release 1.0 go to build/handoff, then those of releases 1.1 to 2.5 to
 # build/handoff-1.1 and so on, which the second make builds with these rules.
 handoff: $(HANDOFF_FILES) handoff-readback-fail
-ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR_DIR) $(R22_PNR_DIR) $(R23_PNR_DIR) $(R24_PNR_DIR)),)
+ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR_DIR) $(R22_PNR_DIR) $(R23_PNR_DIR) $(R24_PNR_DIR) $(R25_PNR_DIR)),)
 	$(MAKE) eco-handoff
 	$(MAKE) r12-handoff
 	$(MAKE) r20-handoff
@@ -145,6 +153,7 @@ ifeq ($(filter $(PNR_DIR),$(ECO_PNR_DIR) $(R12_PNR_DIR) $(R20_PNR_DIR) $(R21_PNR
 	$(MAKE) r22-handoff
 	$(MAKE) r23-handoff
 	$(MAKE) r24-handoff
+	$(MAKE) r25-handoff
 endif
 
 # ------------------------------------------------------------------------------
@@ -152,10 +161,10 @@ endif
 # ------------------------------------------------------------------------------
 
 # The function checks, the layout, the 1.1 bench, the 1.2 configuration's
-# lock and design checks, the 2.0 and 2.4 flows through placement and the
-# 2.1 bench run side by side (make -j4 ci). CI no longer places 2.2 and
-# 2.3, whose flow 2.4 takes.
-ci: ci-function ci-layout eco-ci r12-ci r20-ci r21-ci r24-ci
+# lock and design checks, the 2.0 and 2.5 flows through placement and the
+# 2.1 bench run side by side (make -j4 ci). CI no longer places 2.2 to 2.4,
+# whose flow 2.5 takes.
+ci: ci-function ci-layout eco-ci r12-ci r20-ci r21-ci r25-ci
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
@@ -178,4 +187,6 @@ clean:
 	    build/r23 build/handoff-2.3 build/signoff-23-ci build/signoff-23-early build/signoff-23-mbist-ir \
 	    $(wildcard build/signoff-23-drc-*) \
 	    build/r24 build/handoff-2.4 build/signoff-24-ci build/signoff-24-early build/signoff-24-mbist-ir \
-	    $(wildcard build/signoff-24-drc-*)
+	    $(wildcard build/signoff-24-drc-*) \
+	    build/r25 build/handoff-2.5 build/signoff-25-ci build/signoff-25-early build/signoff-25-mbist-ir \
+	    $(wildcard build/signoff-25-drc-*)

@@ -82,9 +82,9 @@ r24-placed-checks-fail: $(R24_PNR_DIR)/9_detail_place.def
 	$(MAKE) r23-pin-check-fail r23-pin-file-fail r23-chain-ends-fail $(R24_AS_23)
 
 # The routed netlist against the 2.4 RTL, the pins against the pin file and
-# the pin file against the routed 2.0 layout, the chain ends, the checks of
-# 2.2 on the 2.4 folders and the reset-closed outputs, each with its failure
-# cases
+# the pin file against the routed 2.0 layout, the chain ends and the checks
+# of 2.2 on the 2.4 folders, each with its failure cases. The reset edge
+# check of release 2.5 takes the 2.4 layout as its failure case.
 r24-checks: r24-layout
 	$(MAKE) r24-equivalence-routed
 	$(MAKE) r23-pin-check r23-pin-check-fail $(R24_AS_23) R23_PIN_DEF=$(R24_PNR_DIR)/final.def
@@ -99,35 +99,6 @@ r24-checks: r24-layout
 	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
 	$(MAKE) r22-gating-fail $(R24_GATING) R22_GATING_NETLIST=$(R24_PNR_DIR)/final.v \
 	    R22_GATING_NETLIST_DIR=$(R24_DIR)/gating/netlist-pnr-final
-	$(MAKE) r24-reset-ports-fail
-	$(MAKE) r24-reset-ports
-
-# The assertion of rst_n to the five reset-closed outputs on the sign-off
-# inputs, at SS in func and mbist. The failure case asks every output for
-# a margin of one clk period beyond its bound, which none can have.
-R24_RESET_PORT_RUNS := func_SS mbist_SS
-
-.PHONY: r24-reset-ports r24-reset-ports-fail
-
-$(R24_DIR)/checks/reset_ports_%.txt: $(R24_SIGNOFF_RUN)/report.json flow/reset_ports.tcl
-	mkdir -p $(@D)
-	RESET_PORTS_MODE=$(word 1,$(subst _, ,$*)) RESET_PORTS_CORNER=$(word 2,$(subst _, ,$*)) \
-	  RESET_PORTS_SIGNOFF=$(R24_SIGNOFF_RUN) RESET_PORTS_REPORT=$@.part RESET_PORTS_THREADS=$(THREADS) \
-	  $(TIMER) -threads $(THREADS) -no_splash -exit flow/reset_ports.tcl > $(@:.txt=.log) 2>&1 || { cat $@.part; exit 1; }
-	grep -q "^PASS 5 of 5 outputs" $@.part
-	mv $@.part $@
-
-r24-reset-ports: $(foreach run,$(R24_RESET_PORT_RUNS),$(R24_DIR)/checks/reset_ports_$(run).txt)
-	cat $^
-
-r24-reset-ports-fail: $(R24_SIGNOFF_RUN)/report.json flow/reset_ports.tcl
-	mkdir -p $(R24_DIR)/checks-work
-	if RESET_PORTS_MODE=func RESET_PORTS_CORNER=SS RESET_PORTS_SIGNOFF=$(R24_SIGNOFF_RUN) RESET_PORTS_MARGIN=1000 \
-	    RESET_PORTS_REPORT=$(R24_DIR)/checks-work/reset_ports_margin.txt RESET_PORTS_THREADS=$(THREADS) \
-	    $(TIMER) -threads $(THREADS) -no_splash -exit flow/reset_ports.tcl > $(R24_DIR)/checks-work/reset_ports_margin.log 2>&1; then \
-	  echo "reset port check passed a margin of one clk period"; exit 1; \
-	fi
-	grep "^FAIL 5 of 5 outputs" $(R24_DIR)/checks-work/reset_ports_margin.txt
 
 # Sign-off DRC draws on the 2.4 layout beside the default one
 R24_DRC_SEEDS := 2 3 4 5
