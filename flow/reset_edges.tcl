@@ -147,7 +147,6 @@ foreach path $paths {
     continue
   }
   set lib_port [get_property $pin lib_pin_name]
-  set lib_cell [get_property [$pin instance] ref_name]
   if {[regexp {^(RESETN|SETN|CLRN|PRESETN|RN|SN)$} $lib_port]} {
     dict set cleared [instance_of $pin] $lib_port
   }
@@ -183,16 +182,17 @@ foreach path $paths {
 }
 
 # A reset stage register passes the reset on through data pins only
-set stage_insts {}
-foreach first $firsts {
-  if {[lindex $first 1] == 2} {
-    dict set stage_insts [file dirname [lindex $first 0]] 1
-  }
-}
 foreach stage_pin [lsort -unique [lmap first $firsts { if {[lindex $first 1] == 2} { lindex $first 0 } else continue }]] {
   set inst [string range $stage_pin 0 [expr {[string last / $stage_pin] - 1}]]
-  set q_pins [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"]
-  foreach end [all_fanout -from $q_pins -endpoints_only -flat] {
+  set stage_paths [find_timing_paths -path_delay max -from [get_cells $inst] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $stage_paths]} {
+    puts $report "FAIL stage $inst has no timed path to the logic it resets"
+    incr failed
+  }
+  puts $report "stage $inst reaches [llength $stage_paths] endpoints"
+  foreach stage_path $stage_paths {
+    set end [get_property $stage_path endpoint]
     if {[$end is_top_level_port]} {
       puts $report "FAIL stage $inst reaches the port [get_full_name $end] without a register"
       incr failed
@@ -254,6 +254,19 @@ foreach output $outputs {
     incr failed
   }
   puts $report [format "%-14s %10.1f %10.1f %10.1f  %s" $output [dict get $out_delay $output] [dict get $out_slack $output] $margin $verdict]
+}
+# The latest output's path and the worst first stage's path go to the log
+set latest {}
+dict for {output delay} $out_delay {
+  if {![llength $latest] || $delay > [lindex $latest 1]} {
+    set latest [list $output $delay]
+  }
+}
+if {[llength $latest]} {
+  report_checks -path_delay max -from [get_ports rst_n] -to [get_ports [lindex $latest 0]] -fields {fanout cap slew} -digits 1
+}
+if {[llength $worst]} {
+  report_checks -path_delay min -from [get_ports rst_n] -to [get_pins [lindex $worst 1]] -fields {fanout cap slew} -digits 1
 }
 puts $report [expr {$failed ? "FAIL $failed in $mode at $corner" : "PASS 5 of 5 outputs in $mode at $corner"}]
 close $report
