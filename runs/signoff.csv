@@ -144,3 +144,22 @@ itp-2.4,setup_slack_ns,0.040476
 itp-2.4,synth_cells,27987
 itp-2.4,timed_endpoints,71977
 itp-2.4,wire_length_um,274350
+itp-2.5,bench_bist_cycles_register,2564
+itp-2.5,bench_lookup_latency_cycles,6
+itp-2.5,bench_lookup_stall_cycles,0
+itp-2.5,bench_mbist_cycles,2571
+itp-2.5,bench_redirect_restore_cycles,1
+itp-2.5,bench_update_rate_pct,50
+itp-2.5,cell_area_um2,6050.66
+itp-2.5,core_area_um2,22052.2
+itp-2.5,die_area_um2,22698.4
+itp-2.5,excepted_endpoints,2106
+itp-2.5,exceptions,20
+itp-2.5,hold_slack_ns,0.010986
+itp-2.5,max_delays_ns,1
+itp-2.5,period_ns,1
+itp-2.5,power_mw,83.0681
+itp-2.5,setup_slack_ns,0.024912
+itp-2.5,synth_cells,28058
+itp-2.5,timed_endpoints,71984
+itp-2.5,wire_length_um,277944
