@@ -531,8 +531,11 @@ The faults below were found, and each was fixed in the plan.
 9 Faults Found in Released Designs
 ==================================
 
-The fault below was found in the RTL of releases 1.0 to 2.3 after their
-hand-off, by simulation of the cases given. Release 2.4 fixes it.
+The first two faults below were found in the RTL of releases 1.0 to 2.3
+after their hand-off, by simulation of the cases given, and release 2.4
+fixes them. The third was found in the routed 2.4 layout, by timing the
+fall of ``rst_n`` with the arcs of asynchronous clears enabled, and release
+2.5 fixes it.
 
 .. list-table:: Faults found in released designs
    :header-rows: 1
@@ -553,12 +556,11 @@ hand-off, by simulation of the cases given. Release 2.4 fixes it.
      - serious
      - A second synchronizer of ``rst_n``, the port reset, gates the five
        outputs after their registers, one gate before each pin (3.1, 5.1,
-       9). The fall reaches ``rt_ready``, ``mbist_done`` and ``mbist_fail``
-       415 to 435 ps after the pin at SS, 25 to 45 ps more than one clk
-       period less their output budget, which stays open.
+       9). On the layout the gate closes the pins only after the edge at
+       which the logic behind them takes the reset (third row).
      - reset_clk run (``rst_n`` at several points of a cycle with traffic
        in every cycle, and after BIST runs), the faults check of the 2.4
-       configuration, ``make r24-reset-ports``
+       and 2.5 configurations
    * - ``rst_n`` falls and the master raises a CONTROL write at the next
        ``cfg_clk`` edge. The port accepts it, because the clk reset state
        reaches ``cfg_clk`` through a register set at the first clk edge of
@@ -572,4 +574,20 @@ hand-off, by simulation of the cases given. Release 2.4 fixes it.
        or later is taken once the clk domain has left reset (7.1).
      - reset_clk run (CONTROL write raised at the first ``cfg_clk`` edge
        after the assertion, at several delays), the faults check of the
-       2.4 configuration
+       2.4 and 2.5 configurations
+   * - On the routed 2.4 layout at SS, ``rst_n`` falls early in a clk
+       cycle with a lookup and a record offered and both readies high.
+       The port reset closes ``lu_req_ready``, ``lu_rsp_valid`` and
+       ``rt_ready`` 415 to 481 ps after the fall, too late for the far end
+       of their 500 and 610 ps output budgets at the next edge, while the
+       fall reaches the registers of the lookup unit and the updater
+       through the clk reset synchronizer in time for that edge. The pins
+       show a lookup and a record taken, and a response returned, at the
+       edge at which the logic behind them is reset. The cause is that the
+       logic took the synchronizer's output as its synchronous reset.
+     - serious
+     - Every clk register takes the clk reset from one register stage
+       after the synchronizer (``u_unit_reset``), so the logic is reset
+       one edge later and the pins are closed by then. A transfer still
+       seen at the first edge is taken and then lost with the rest (9).
+     - ``make r25-reset-edges``, whose failure case is the 2.4 layout

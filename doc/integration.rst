@@ -132,19 +132,27 @@ the reset_clk and reset_cfg runs of the testbench do.
 The assertion of ``rst_n`` takes ``lu_req_ready``, ``rt_ready`` and
 ``lu_rsp_valid`` low, and ``mbist_done`` and ``mbist_fail`` to 0, without
 waiting for a ``clk`` edge. A second synchronizer of ``rst_n``, the port
-reset, gates these five outputs after their registers, so no lookup or
-retire record is taken and no response is returned at the ``clk`` edge that
-follows the assertion, wherever in the cycle it falls. In test mode the port
-reset is held released. The control port takes no request that it first
-samples at the second ``cfg_clk`` edge after the assertion or later. The
-master holds such a request, and it is performed once the clk domain has
-left reset. Releases 1.0 to 2.3 keep the five outputs until the next ``clk``
-edge and take a control request for two to three ``cfg_clk`` cycles after
-the assertion (section 17).
+reset, gates these five outputs after their registers. On the 2.5 layout
+the five outputs are low at the pins within 666 ps of the fall of
+``rst_n`` at its pin at SS and within 331 ps at FF (run record R23). The
+logic behind them takes the clk reset one register stage after the clk
+reset synchronizer, at the second ``clk`` edge after the fall or the third
+for a fall late in a cycle, by which the five outputs are low at the far
+end of their output budgets. A lookup or retire record that the pins still
+show at the next ``clk`` edge is taken and then lost with the rest of the
+pipeline and the update queue, and a response still shown there is
+returned. In test mode the port reset is held released. The control port
+takes no request that it first samples at the second ``cfg_clk`` edge after
+the assertion or later. The master holds such a request, and it is
+performed once the clk domain has left reset. Releases 1.0 to 2.3 keep the
+five outputs until the next ``clk`` edge and take a control request for two
+to three ``cfg_clk`` cycles after the assertion, and release 2.4 resets the
+logic behind the five outputs at an edge at which the pins can still show a
+transfer (sections 17 and 18).
 
 After ``rst_n`` rises in functional mode a clear engine writes zeros to
 every table row for 256 cycles. ``lu_req_ready`` and ``rt_ready`` stay low
-until it ends and rise no later than 270 cycles after the release (259 in
+until it ends and rise no later than 270 cycles after the release (260 in
 the four-state reset run). A lookup or retire record presented in the first
 cycle of ready high is accepted and handled normally. The control port
 takes no request while either domain is in reset, and the first request
@@ -624,13 +632,17 @@ What differs from 2.3 is below, with the figures of run record R22.
 The five outputs are each one gate after their register, as section 2 of
 the interface specification allows, and the gate's other input is the port
 reset. Through the port reset's asynchronous clear, the fall of ``rst_n``
-reaches ``lu_req_ready`` and ``lu_rsp_valid`` 433 and 481 ps after the pin
-at SS, within the 500 ps that one clk period leaves beside their output
-budget, and ``rt_ready``, ``mbist_done`` and ``mbist_fail`` 415 to 435 ps
-after it, 25 to 45 ps more than the 390 ps left beside theirs (run record
-R22). A top level that needs these three closed in the cycle of the fall
-must assert ``rst_n`` at least 435 ps before the end of the block's share of
-that cycle. The constraints add one bound: the port reset's register
+reaches the five outputs 415 to 481 ps after the pin at SS and 211 to 237
+ps after it at FF. The logic behind them takes the clk reset from the clk
+reset synchronizer, which the fall clears at once, so at SS that logic can
+take the reset at the first ``clk`` edge after the fall, by which the
+outputs are still high at the far end of their output budgets. The reset
+edge check of 2.5 (``make r25-reset-edges-fail``, run record R23) finds the
+five outputs 680 to 793 ps late at SS and 616 to 725 ps late at FF against
+that edge. So at that edge the pins can show a lookup and a record taken,
+which the reset then drops, and a response returned. Release
+2.4 keeps this fault, which 2.5 mends (section 18; design review, section
+9). The constraints add one bound: the port reset's register
 to the ``cfg_clk`` copy's clears, one clk period with no hold relation, as
 for the other wires of the crossing. The power on the functional workload
 is 83.50 mW (2.3: 82.87 mW), setup keeps +40.5 ps at SS and hold +10.1 ps
@@ -640,3 +652,51 @@ Against 2.3 the top level must take the new timing views, netlist, GDS,
 test patterns and power figures. Test patterns must be made again from the
 STIL description of the hand-off, since the chains are stitched anew.
 Releases 1.0 to 2.3 keep the fault of section 6 and are not changed.
+
+18 Release 2.5
+==============
+
+Release 2.5 is release 2.4 with the logic behind the five reset-closed
+outputs reset one ``clk`` edge later (section 6). It keeps the slot, the
+outline, the supply pins, the abstract and all 542 signal pins of 2.0, 2.1,
+2.3 and 2.4, the port budgets, SDC clocks and figures of section 13, and
+the constraints of 2.4, so a top level built for that slot takes 2.5
+without a change of floorplan, routing to the pins or supply. What differs
+from 2.4 is below, with the figures of run record R23.
+
+.. table:: Release 2.5 against 2.4
+
+   ============================ ====================================================
+   Item                         2.5
+   ============================ ====================================================
+   Reset of the logic           one register stage, ``u_unit_reset``, after the
+                                clk reset synchronizer: every clk register takes
+                                the reset at the second ``clk`` edge after the
+                                fall of ``rst_n``, or the third for a fall late in
+                                a cycle
+   Reset at the ports           as 2.4; low at the pins within 666 ps of the fall
+                                at SS and 331 ps at FF, and at the far end of
+                                their output budgets by the edge at which the
+                                logic is reset, with at least 79.6 ps to spare
+   Release of the reset         the logic leaves reset one ``clk`` edge later than
+                                in 2.4, and the port reset one edge before it
+   Scan chains                  9,275 flops with the stage register, stitched
+                                anew, and no chain starts or ends on a ``cfg_clk``
+                                flop
+   Constraints                  those of 2.4
+   Layout                       new, from the 2.5 netlist
+   ============================ ====================================================
+
+The stage register has no asynchronous clear. Of the clk registers, the
+fall of ``rst_n`` reaches only the stage before a ``clk`` edge, and the
+stage passes it to the others at its next edge. A lookup or retire record
+that the pins show taken at an edge before the logic is reset is lost with
+the rest, as section 9 of the interface specification allows. The power on the
+functional workload is 83.07 mW (2.4: 83.50 mW), setup keeps +24.9 ps at
+SS and hold +11.0 ps at FF (run record R23).
+
+Against 2.4 the top level must take the new timing views, netlist, GDS,
+test patterns and power figures. Test patterns must be made again from the
+STIL description of the hand-off, since the chains are stitched anew.
+Release 2.4 keeps the fault of section 17, and releases 1.0 to 2.3 the
+faults of section 6; none of them is changed.

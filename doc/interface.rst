@@ -593,8 +593,17 @@ Cancels and redirects count only while ``lu_req_ready`` is high.
 the clk domain. While it is asserted, and until the clear ends, every
 lookup, retire record, cancel and redirect is refused. Its assertion takes
 ``lu_req_ready``, ``rt_ready`` and ``lu_rsp_valid`` low, and ``mbist_done``
-and ``mbist_fail`` to 0, without waiting for a ``clk`` edge, so no transfer
-completes and no response returns at the edge that follows it. The reset
+and ``mbist_fail`` to 0, without waiting for a ``clk`` edge. The logic
+behind them takes the reset at the second ``clk`` edge after the fall, or
+at the third for a fall late in a cycle. The outputs are low at the far
+end of their output budgets by the edge at which that logic is reset, so
+no transfer completes and no response returns at that edge. A lookup or
+retire record that the pins still show at an earlier edge is taken and
+then lost with the rest. The time within which the outputs fall is a
+figure of each layout (integration notes, section 6). In release 2.4 the
+logic takes the reset one edge earlier, at which the pins can still show
+a transfer, and releases 1.0 to 2.3 keep the outputs until that edge. The
+reset
 empties the lookup pipeline (no response returns for a lookup in flight),
 the update queue (accepted records are lost), the history and the
 checkpoint file, and resets the registers and counters. After every release in functional mode a
@@ -628,9 +637,9 @@ reset, which clears the tables again.
 11 Test Mode
 ============
 
-With ``test_mode`` high, the reset synchronizers are bypassed from the pins,
-and the outputs of section 9 follow their registers, so ``rst_n`` takes them
-low only at a ``clk`` edge. The ``cfg_clk`` flops are clocked from ``clk``
+With ``test_mode`` high, the reset synchronizers and the clk reset stage
+are bypassed from the pins, and the outputs of section 9 follow their
+registers, so ``rst_n`` takes them low only at a ``clk`` edge. The ``cfg_clk`` flops are clocked from ``clk``
 through a test clock mux, so all 16 scan chains run on ``clk``. ``scan_en``
 shifts the chains and enables every clock gate. ``scan_in[i]`` feeds chain i
 and ``scan_out[i]`` ends it. The chain lengths and inversions are given with

@@ -322,10 +322,15 @@ bypassed from the pins. What each reset clears is below.
    ========= ======== ==========================================================
 
 The registers behind ``lu_req_ready``, ``lu_rsp_valid``, ``rt_ready``,
-``mbist_done`` and ``mbist_fail`` take the reset at the next clk edge, so from
-release 2.4 a second synchronizer of ``rst_n``, the port reset, gates these
-outputs after their registers and takes them low as soon as ``rst_n`` is
-asserted. The port reset also clears a ``cfg_clk`` reset synchronizer, whose
+``mbist_done`` and ``mbist_fail`` take a synchronous reset at a clk edge, so
+from release 2.4 a second synchronizer of ``rst_n``, the port reset, gates
+these outputs after their registers and takes them low as soon as ``rst_n``
+is asserted. From release 2.5 every clk register takes the clk reset from
+one register stage (``itp_reset_stage``) after the clk reset synchronizer,
+so the logic is reset one edge after that stage takes the fall, by which
+the gated outputs are low at the far end of their output budgets; the
+reset edge check judges this on each layout (integration notes, section
+6). The port reset also clears a ``cfg_clk`` reset synchronizer, whose
 output is registered once more and closes the control port from the second
 ``cfg_clk`` edge after the assertion. In test mode the port reset is held
 released, so the outputs show their registers in capture. The clk domain's reset state still

@@ -7,7 +7,69 @@
 Tamalpais-ITP Release History
 =============================
 
-1 Release 2.4
+1 Release 2.5
+=============
+
+Release 2.5 is release 2.4 with the logic behind the reset-closed outputs
+reset one ``clk`` edge later. On the routed 2.4 layout the port reset closes
+``lu_req_ready``, ``lu_rsp_valid``, ``rt_ready``, ``mbist_done`` and
+``mbist_fail`` 415 to 481 ps after the fall of ``rst_n`` at SS, while the
+lookup unit, the updater and the BIST controller take the clk reset from
+the clk reset synchronizer, which the fall clears at once. For a fall early
+in a cycle they are reset at the next ``clk`` edge, at which the outputs
+are still high at the far end of their output budgets, so the pins can
+show a lookup and a record taken at the edge at which the reset drops
+them. Release 2.4 keeps this fault (design review, section 9) and is not
+changed.
+
+The RTL change is ``eco/rtl25.patch`` on top of the 2.4 patches, built into
+``build/r25/src``. Every clk register takes the clk reset from one register
+stage (``itp_reset_stage``, instance ``u_unit_reset``) after the clk reset
+synchronizer, so it is reset one edge after the stage takes the fall. The
+stage has no asynchronous clear and is bypassed from ``rst_n`` in test mode,
+as the synchronizer is. The port reset and its gates are those of 2.4, and
+the port reset is released one edge before the logic leaves reset, while
+the registers behind the five outputs still hold 0. The 2.4 testbench runs
+unchanged and passes all twelve runs on the 2.5 RTL. The layout
+(``make r25-layout``) is the 2.4 flow with the 2.4 constraints and
+settings and the 2.0 slot pins. The configuration ``signoff/itp_25.toml``
+includes the locked 2.2 limits, keeps the ``frozen`` comparison with the
+routed 2.0 DEF, and plants the two reset faults of 2.4 in the 2.5 RTL.
+
+The reset edge check, ``flow/reset_edges.tcl`` (``make r25-reset-edges``),
+times ``rst_n`` as an input on
+``clk`` with the arcs of asynchronous clears enabled, on the sign-off
+inputs in func and mbist at SS and FF. Each output's setup slack is that of
+the fall against the next edge less its output budget. Each register,
+clock gate or macro pin that the fall reaches without passing a register
+has a hold slack: a fall at most that slack before an edge is taken there.
+The check passes when, for each output and each such first stage, the sum
+of the two slacks, plus one clk period for a first stage that passes the
+reset on one edge later, is at least zero. Only the named stage
+``u_unit_reset.stage_q`` may pass it on, and only through data pins. Its
+failure case is the routed 2.4 layout, where 871 registers take the fall
+directly and the check fails all five outputs by 680 to 793 ps at SS.
+
+.. table:: Runs of release 2.5
+
+   ===== ======= ============================= ===================================
+   Run   Commit  Command                       Result
+   ===== ======= ============================= ===================================
+   R23   f3ae863 ``make r25-signoff``,         ``SIGNOFF PASS itp-2.5: 30 passed``
+                 with ``--record``
+   ===== ======= ============================= ===================================
+
+R23 gave setup +24.9 ps at SS, hold +11.0 ps at FF, ``power_mw`` 83.07 mW
+on the functional workload (2.4: 83.50 mW) and 88.58 mW on the BIST
+workload, a static drop of 0.81% (BIST 0.80%), 33,338 placed cells from
+28,058 at synthesis, and port registers within 11.0 ps of the mean clock.
+The mutant draw caught 29 of 30 and 19 of 20, with the two survivors of
+2.4, and both planted reset faults failed the reset_clk run. The reset edge
+check passed in func and mbist at SS and FF, with at least 79.6 ps at SS
+(``lu_rsp_valid``). The abstract equals 2.0's, and the nine views read back
+with every arc met at 1.000 ns, each arc relating to its pin's clock.
+
+2 Release 2.4
 =============
 
 Release 2.4 is release 2.3 with the ports closed at the assertion of
@@ -59,9 +121,12 @@ cells from 27,987 at synthesis, and port registers within 9.0 ps of the
 mean clock. The mutant draw caught 29 of 30 and 19 of 20, and both planted
 faults failed the reset_clk run. The abstract equals 2.0's, and the nine
 views read back with every arc met at 1.000 ns, each arc relating to its
-pin's clock.
+pin's clock. The reset edge check of 2.5 fails the 2.4 layout by 680 to
+793 ps at SS: its logic can take the reset at an edge at which the pins
+still show a transfer. Release 2.4 keeps that fault, which 2.5 mends
+(section 1).
 
-2 Release 2.3
+3 Release 2.3
 =============
 
 Release 2.3 is the 2.2 netlist laid out again on the pins of 2.0, so that
@@ -104,7 +169,7 @@ releases on one clean checkout with every routed DEF at the MD5 of its
 record. The 2.3 release run, its hand-off with the abstract comparison and
 DRC seeds 4 and 5 have not run (run record R20, section 3).
 
-3 Release 2.2
+4 Release 2.2
 =============
 
 Release 2.2 is the 2.1 function with the clock of each SRAM macro gated by
@@ -151,7 +216,7 @@ edges, layers and spans of 2.0, but 491 of the 544 pins moved along their
 edges, so the abstract comparison with 2.0 fails (run record R18,
 section 5).
 
-4 Release 2.1
+5 Release 2.1
 =============
 
 Release 2.1 adds bit 3 of CONTROL, global only, to release 2.0 as a
@@ -207,7 +272,7 @@ integration notes, section 14, give what differs from 2.0.
    change drawn over it in white (the die's pins show in white as well),
    from the 2.1 layout of commit 47c67f4, written by ``make r21-picture``.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 is the release 1.1 function in a new layout for a square slot of
@@ -275,7 +340,7 @@ them back. The integration notes, section 13, give what differs from 1.x.
    The routed 2.0 layout of commit ec53986 without M8 and M9, written by
    ``make r20-picture``.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is the 1.0 GHz grade of release 1.1. ``clk`` runs at 1.000 ns in
@@ -337,7 +402,7 @@ gets in 1.2.
    The routed 1.2 layout of commit 5ee6b63 without M8 and M9, written by
    ``make r12-layout r12-picture``.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 mends the checkpoint rule. A hit is returned as a miss from 30
@@ -383,7 +448,7 @@ checks passed on the 1.1 layout. ``make handoff`` builds the 1.1 views in
 ``build/handoff-1.1``, whose abstract keeps the pins and outline of 1.0. The
 integration notes, section 11, give what integration gets in 1.1.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is the layout of commit f89d51d, handed off with the views that
@@ -423,11 +488,11 @@ give what the top level needs.
    placement of every cell of it that the ECO does not remove, and release
    1.2 that of every 1.1 cell but 79 that it resized.
 
-9 Records of the Figures
-========================
+10 Records of the Figures
+=========================
 
-9.1 Runs of each release
-------------------------
+10.1 Runs of each release
+-------------------------
 
 The figures of release 1.0 are from run R07, ``make signoff`` on a clean
 checkout of commit f89d51d with an empty build folder, and the release run
@@ -457,8 +522,8 @@ The figures of release 2.0 are from run R14, ``make r20-signoff`` with
 clean clone of 39d8244 gave the same figures. The figures of release 2.1
 are from run R15, ``make r21-signoff`` with ``--record`` on commit 82ba2c1.
 
-9.2 All five releases on one checkout
--------------------------------------
+10.2 All five releases on one checkout
+--------------------------------------
 
 Run R16 signed off all five releases on one clean checkout of commit
 03c3dad. ``make signoff`` ran 1.0, 1.1 and 1.2 one after another beside 2.0
@@ -479,12 +544,12 @@ commits that follow add the 2.2 sources and scripts, and the layout's
 lead-trim step takes its script from a variable whose default is
 ``flow/lead_trim.tcl``.
 
-9.3 Testbench and critical paths
---------------------------------
+10.3 Testbench and critical paths
+---------------------------------
 
 The mutant draw and the coverage of the testbench in each sign-off run are
 below. The eight hand-made mutants of the 2.1 logic are counted apart
-(section 4).
+(section 5).
 
 .. table:: Mutants caught and coverage
 
@@ -516,7 +581,7 @@ clock of 1.2, 2.0, 2.1 and 2.4 is 1.000 ns.
    2.4     R22    +80.1               +142.6       +202.4             +40.5
    ======= ====== =================== ============ ================== =============
 
-10 Open Items of Earlier Releases
+11 Open Items of Earlier Releases
 =================================
 
 The open items of release 2.1 are listed below.

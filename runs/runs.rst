@@ -39,6 +39,7 @@ area is the standard-cell area.
    R20   65930e5  sign-off, all 7  +32.6     0      +9.4      1 tr.    0     6,007
    R21   e7e104a  GDS, sign-off    +48.4     0      +11.4     n/a      0     5,968
    R22   5baa477  GDS, sign-off    +40.5     0      +10.1     1 tr.    0     6,019
+   R23   f3ae863  GDS, sign-off    +24.9     0      +11.0     1 tr.    0     6,051
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -66,7 +67,8 @@ release 2.3, the 2.2 netlist laid out again on the pins of 2.0. R20 is
 matched their records. R21 and R22 are release 2.4, the ports closed by the
 assertion of ``rst_n``. R21 signed off an earlier RTL and tree setting whose
 layout failed three project checks, and its global route overflow was not
-kept. R22 is the signed-off 2.4 layout.
+kept. R22 is the signed-off 2.4 layout. R23 is release 2.5, the logic
+reset one clk edge after the ports close, a new layout in the same slot.
 
 Records:
 
@@ -91,11 +93,13 @@ Records:
 - `r19_slot_pins.rst`: release 2.3 on the 2.0 slot pins: pins, chain ends, sign-off against 2.2, leads of router and sign-off on three layouts, views
 - `r20_signoff_seven.rst`: sign-off of all seven releases on one clean checkout, and what of 2.3 has not run
 - `r21_reset_ports.rst`: release 2.4, the ports closed by the assertion of `rst_n`: the four RTL versions, the testbench cases, the first layout (R21) and the signed-off layout (R22), views and the BIST run length
+- `r23_reset_edges.rst`: release 2.5, the logic reset one clk edge after the ports close: the fault on the 2.4 layout, the reset edge check and its failure case, the layout and sign-off (R23), views
 
 ``signoff.csv`` holds the figures of R07 (rows ``itp``), of the 1.1 ECO
 in R09 (rows ``itp-1.1``), of the 1.2 ECO in R10 (rows ``itp-1.2``) and
 of release 2.0 in R14 (rows ``itp-2.0``), of release 2.1 in R15 (rows
 ``itp-2.1``), of release 2.2 in R17 (rows ``itp-2.2``), of release 2.3 in
-R19 (rows ``itp-2.3``) and of release 2.4 in R22 (rows ``itp-2.4``, first
-written by R21), written by ``signoff run --record``. R09 and R10 rewrote the older rows
+R19 (rows ``itp-2.3``), of release 2.4 in R22 (rows ``itp-2.4``, first
+written by R21) and of release 2.5 in R23 (rows ``itp-2.5``), written by
+``signoff run --record``. R09 and R10 rewrote the older rows
 with the same values.
