@@ -94,7 +94,9 @@ runs of the 2.4 testbench passed on the 2.5 RTL in Verilator at 1.000 ns
 ``make r25-layout THREADS=8`` at f3ae863 ran synthesis and the 2.4 flow (2.4 constraints
 and ``flow/settings_24.tcl``, the 2.0 slot pins) in about 16 min. The router's
 final timing was setup +28.6 ps at SS and hold +10.9 ps at FF, with 33,338
-cells. The routed DEF is ``build/r25/pnr/final.def``.
+cells, and global routing ended with one track of overflow on one gcell
+edge. The routed DEF, ``build/r25/pnr/final.def``, has the MD5
+15f022923d9f59c8ee604ec0e0972816.
 
 4 R23, sign-off
 ===============
@@ -179,3 +181,11 @@ worst hold arc +43.0 ps at FF in func and mbist and +47.5 ps at FF in
 shift. Every arc of the nine views relates to its pin's clock. The abstract
 equals that of 2.0 (outline and 544 pins), and the spare cell list holds
 35 groups.
+
+6 DRC draws
+===========
+
+``make r25-drc-draws`` ran sign-off DRC with seeds 2 to 5 beside the
+default draw of R23. All passed. ``flow/drc_windows.py`` counts 52 windows
+per draw and 140 of the die's 256 windows checked by the five draws
+together, so 116 are unchecked (``build/r25/drc_windows.txt``).

@@ -18,8 +18,8 @@ from the second `cfg_clk` edge after it, laid out again in the same slot
 (R22). Release 2.5 is 2.4 with the logic behind those outputs reset one
 clk edge later, so that the outputs are low at the far end of their output
 budgets by the edge at which that logic is reset, laid out again in the
-same slot (R23). Release 2.4 keeps that fault, and releases 1.0 to 2.3 the
-reset fault that 2.4 mends.
+same slot (R23). Release 2.4 keeps the fault that 2.5 mends, and releases
+1.0 to 2.3 the reset fault that 2.4 mends.
 
 <img src="doc/images/itp_routed_2.5.png" alt="Routed layout of release 2.5" width="320">
 
@@ -116,6 +116,9 @@ release histories with their pictures, are in
   before the port reset, and the rule holds by the stage's edge with at
   least 79.6 ps. The reset edge check in `make r25-checks` judges each
   layout anew (run record R23, section 4).
+- Release 2.5: the default DRC draw and seeds 2 to 5 passed and checked 140
+  of the die's 256 windows, leaving 116 unchecked (`make r25-drc-draws`, run
+  record R23, section 6).
 - Release 2.5: the reset edge check keeps the clock uncertainty on both of
   its slacks, which makes it 41 ps stricter than the rule, and runs at SS
   and FF, not TT.
