@@ -189,3 +189,13 @@ equals that of 2.0 (outline and 544 pins), and the spare cell list holds
 default draw of R23. All passed. ``flow/drc_windows.py`` counts 52 windows
 per draw and 140 of the die's 256 windows checked by the five draws
 together, so 116 are unchecked (``build/r25/drc_windows.txt``).
+
+7 R24, release run
+==================
+
+``signoff run signoff/itp_25.toml --release --out build/signoff-25-release
+-j 4`` ran on the R23 layout at commit 7be0ee0, whose sign-off inputs are
+those of f3ae863, and ended::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itp-2.5: 31 passed; not applicable: antenna, rebuilt, levels

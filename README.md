@@ -56,7 +56,8 @@ three project checks (run record R21, section 3). R23 ran `make
 r25-signoff` with `--record` on f3ae863: `SIGNOFF PASS itp-2.5`, with the
 `frozen` check holding the pins and outline to the routed 2.0 DEF, and
 every project check passed on the routed layout, the reset edge check
-among them. The 2.5 column is R23's.
+among them. The 2.5 column is R23's. The 2.5 release run (`--release`,
+R24, at 7be0ee0) passed with record 21 of 21 and nothing pending.
 
 | Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | 2.1 (R15, 82ba2c1) | 2.2 (R17, fbbe31f) | 2.3 (R19, c9e3191) | 2.4 (R22, 5baa477) | 2.5 (R23, f3ae863) | Source |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -166,8 +167,8 @@ registers within 10.7 ps, SRAM leads of 36.8 to 43.9 ps at FF and at most
 55.6 ps at SS) and 2.2 to 2.5 meet behind their gates. 2.2 meets the power
 goal of 95.0 mW with 83.06 mW (R17), 2.3 with 82.87 mW (R19), 2.4 with
 83.50 mW (R22) and 2.5 with 83.07 mW (R23). The
-release runs of 2.0, 2.1, 2.2 and 2.4 passed with nothing on the pending
-list (R14, R16, R18, R22), and `tb/pending` is empty.
+release runs of 2.0, 2.1, 2.2, 2.4 and 2.5 passed with nothing on the
+pending list (R14, R16, R18, R22, R24), and `tb/pending` is empty.
 
 ## Building and testing
 
