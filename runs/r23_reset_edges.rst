@@ -199,3 +199,11 @@ those of f3ae863, and ended::
 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS itp-2.5: 31 passed; not applicable: antenna, rebuilt, levels
+
+8 CI
+====
+
+``.ci/run`` passed on a clean clone of 7be0ee0 with an empty environment in
+1,008 s (16 min 48 s), beside a whole ``make signoff`` on another clone.
+CI now places 2.5 in place of 2.4 and keeps the 2.4 bench's reset_clk run
+on the 2.2 RTL as a failure case.

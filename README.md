@@ -120,6 +120,9 @@ release histories with their pictures, are in
 - Release 2.5: the default DRC draw and seeds 2 to 5 passed and checked 140
   of the die's 256 windows, leaving 116 unchecked (`make r25-drc-draws`, run
   record R23, section 6).
+- Release 2.5: CI ran in 16 min 48 s on a clean clone of 7be0ee0 with an
+  empty environment, beside a whole `make signoff`, so the time is an upper
+  bound.
 - Release 2.5: the reset edge check keeps the clock uncertainty on both of
   its slacks, which makes it 41 ps stricter than the rule, and runs at SS
   and FF, not TT.
