@@ -59,6 +59,8 @@ directly and the check fails all five outputs by 680 to 793 ps at SS.
                  with ``--record``
    R24   7be0ee0 ``signoff run`` with          ``SIGNOFF PASS itp-2.5: 31 passed``,
                  ``--release``                 record 21 of 21
+   R25   85282f1 ``make signoff`` on a clean   ``SIGNOFF PASS`` for all nine
+                 clone                         releases, exit 0
    ===== ======= ============================= ===================================
 
 R23 gave setup +24.9 ps at SS, hold +11.0 ps at FF, ``power_mw`` 83.07 mW

@@ -207,3 +207,28 @@ those of f3ae863, and ended::
 1,008 s (16 min 48 s), beside a whole ``make signoff`` on another clone.
 CI now places 2.5 in place of 2.4 and keeps the 2.4 bench's reset_clk run
 on the 2.2 RTL as a failure case.
+
+9 R25, all nine releases on one checkout
+========================================
+
+``make signoff`` ran on a clean clone of 85282f1 (the R23 figures
+committed) with an empty build folder and the default thread counts, 2.5
+after the 2.4 sign-off. It took 13,234 s (3 h 41 min) beside the R24
+release run and CI, and ended with exit 0::
+
+   SIGNOFF PASS itp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS itp-2.0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS itp-2.2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS itp-1.1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS itp-2.1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS itp-1.2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS itp-2.4: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS itp-2.3: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS itp-2.5: 31 passed; not applicable: antenna, rebuilt, levels
+
+Seven record checks compared 20 of 20 figures and those of 2.4 and 2.5 21
+of 21. The routed 2.4 and 2.5 DEFs have the MD5s of R22 and R23
+(3e9ae302bf2db1825d090d379574f8e1 and 15f022923d9f59c8ee604ec0e0972816).
+The reset edge check passed in its four 2.5 runs and its failure case
+ended ``FAIL 5 in func at SS`` on the rebuilt 2.4 layout. The MD5s of the
+other routed DEFs were not compared in this run.

@@ -41,6 +41,7 @@ area is the standard-cell area.
    R22   5baa477  GDS, sign-off    +40.5     0      +10.1     1 tr.    0     6,019
    R23   f3ae863  GDS, sign-off    +24.9     0      +11.0     1 tr.    0     6,051
    R24   7be0ee0  release          +24.9     0      +11.0     1 tr.    0     6,051
+   R25   85282f1  sign-off, all 9  +24.9     0      +11.0     1 tr.    0     6,051
    ===== ======== ================ ========= ====== ========= ======== ===== ===========
 
 In the table, "est." is the synthesis tool's own layout estimate, "id." is
@@ -70,7 +71,9 @@ assertion of ``rst_n``. R21 signed off an earlier RTL and tree setting whose
 layout failed three project checks, and its global route overflow was not
 kept. R22 is the signed-off 2.4 layout. R23 is release 2.5, the logic
 reset one clk edge after the ports close, a new layout in the same slot,
-and R24 its release run.
+R24 its release run, and R25 is ``make signoff`` of all nine releases on
+one clean checkout; its row gives the 2.5 figures, and the other eight
+releases matched their records.
 
 Records:
 

@@ -57,7 +57,13 @@ r25-signoff` with `--record` on f3ae863: `SIGNOFF PASS itp-2.5`, with the
 `frozen` check holding the pins and outline to the routed 2.0 DEF, and
 every project check passed on the routed layout, the reset edge check
 among them. The 2.5 column is R23's. The 2.5 release run (`--release`,
-R24, at 7be0ee0) passed with record 21 of 21 and nothing pending.
+R24, at 7be0ee0) passed with record 21 of 21 and nothing pending. R25 ran
+`make signoff` on a clean clone of 85282f1: `SIGNOFF PASS` for all nine
+releases, every record check passed (20 of 20, or 21 of 21 for 2.4 and
+2.5), the 2.4 and 2.5 routed DEFs have the MD5 of R22 and R23, the reset
+edge check passed on 2.5 in all four runs and failed the 2.4 layout as its
+failure case, and the run ended with exit 0 after 3 h 41 min (run record
+R23, section 9).
 
 | Target | Limit | 1.0 (R07, f89d51d) | 1.1 (R09, 06b95b2) | 1.2 (R10, 5ee6b63) | 2.0 (R14, ec53986) | 2.1 (R15, 82ba2c1) | 2.2 (R17, fbbe31f) | 2.3 (R19, c9e3191) | 2.4 (R22, 5baa477) | 2.5 (R23, f3ae863) | Source |
 |---|---|---|---|---|---|---|---|---|---|---|---|
